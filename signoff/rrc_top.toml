@@ -1,0 +1,38 @@
+include = "signoff/rrc_top.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "cfg_clk"]]
+
+[files]
+synth = "build/rrc_top/synth.v"
+def = "build/rrc_top/final.def"
+gds = "build/rrc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rrc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rrc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "rrc_slice"
+lef = "build/rrc_slice/rrc_slice.lef"
+gds = "build/rrc_slice/final.gds"
+lib = { slow = "build/rrc_slice/rrc_slice_slow.lib", typical = "build/rrc_slice/rrc_slice_typical.lib", fast = "build/rrc_slice/rrc_slice_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset input is asynchronous to the block and enters a two-stage synchronizer in its own clock domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
