@@ -1,0 +1,9 @@
+Giessenite-RRC
+==============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
