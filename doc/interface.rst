@@ -187,7 +187,7 @@ Firmware runs the block by writing the COMMAND register. The block runs one comm
      - Sends 768 dec_llr beats, C = sat6((W0 L0 + W1 L1 + W2 L2 + 16) >>> 5) for each position, with the product of an invalid slot taken as zero. Sets combine_open on completion.
    * - 4
      - EXTRINSIC
-     - Accepts 768 dec_app beats, stores E = sat5(A - C) for each position, with C as COMBINE computes it, and counts per valid slot r the positions where the sign bits of Lr and A differ. On completion COUNT0 to COUNT2 hold the counts, prior_valid is set and combine_open is cleared.
+     - Accepts 768 dec_app beats, stores E = sat5(A - C) for each position, with C as COMBINE computes it, and counts per valid slot r the positions where the sign bits of Lr and A differ. On completion COUNT0 to COUNT2 hold the counts, 0 for an invalid slot, prior_valid is set and combine_open is cleared.
    * - 5
      - UPDATE
      - Sets Wr = max(floor, 63 - min(63, (Dr x slope) >> 10)) for each valid slot r, with Dr from COUNTr and slope and floor latched with the command. Invalid slots get weight zero.
@@ -224,7 +224,7 @@ Addresses are byte addresses on the 12-bit AXI address. Bits 1 and 0 of the addr
      - STATUS
      - RO
      - 0 busy, 1 core_reset, 4:2 slot valid bits, 5 prior_valid, 6 combine_open
-     - busy 0
+     - 0 after a core reset
    * - 0x00C
      - INIT_WEIGHT
      - RW
@@ -251,7 +251,7 @@ Unused bits read as zero. STATUS, WEIGHT and COUNT show core state and keep it t
 AXI4-Lite handshakes
 --------------------
 
-The slave holds at most one write and one read. axi_awready is high while no write address is held and no write response waits, and axi_wready likewise for write data. A write takes effect at the edge at which both its address and data are held, and axi_bvalid rises in the next cycle and stays high until axi_bready. axi_arready is high while no read response waits, and axi_rvalid rises in the cycle after the address is taken. A read whose address is taken at the same edge as a write to the same register takes effect returns the value from before the write. The response is OKAY (0) or SLVERR (2).
+The slave holds at most one write and one read. axi_awready is high while no write address is held and no write response waits, and axi_wready likewise for write data. A write takes effect at the edge at which both its address and data are held, and axi_bvalid rises in the next cycle and stays high until axi_bready. axi_arready is high while no read response waits, and axi_rvalid rises in the cycle after the address is taken. A read whose address is taken at the same edge as a write to the same register takes effect returns the value from before the write, and a STATUS read taken at the edge at which a COMMAND write takes effect returns busy as it was before the write. The response is OKAY (0) or SLVERR (2).
 
 Streams
 -------
@@ -261,7 +261,7 @@ det_llr_ready is high only while a CAPTURE command still expects detector beats,
 Resets
 ------
 
-Each reset input passes through a two-stage synchronizer in its own clock domain. Its output asserts and releases on clock edges of that domain only. The block is in core reset or configuration reset while that output is asserted.
+Each reset input passes through a two-stage synchronizer in its own clock domain. Its output asserts and releases on clock edges of that domain only. The block is in core reset or configuration reset while that output is asserted. A reset takes effect only while its clock runs, and each reset input must be held low for at least two cycles of its clock. At power-on both resets must be asserted together for at least two cfg_clk cycles while both clocks run, because the command toggles are cleared only while both resets are asserted.
 
 While the core is in reset, det_llr_ready, det_prior_valid, dec_llr_valid and dec_app_ready are low, every in-flight beat is dropped, and the sequencer, slices and spine return to idle. Every slot's valid bit and weight, prior_valid, combine_open and COUNT0 to COUNT2 are cleared, and STATUS.core_reset reads 1. The register file keeps its values. A command that is still running is abandoned and STATUS.busy reads 0. A command accepted in the cfg_clk cycle in which the core enters reset is dropped in the same way. After the core reset ends, the streams stay idle until the next command, which can be written in the first cfg_clk cycle after STATUS.core_reset reads 0.
 
@@ -270,7 +270,7 @@ While the register file is in configuration reset, axi_awready, axi_wready, axi_
 Clocking
 --------
 
-cfg_clk is clk divided by two outside the block, with each rising edge of cfg_clk on a rising edge of clk. The two clocks are timed together. The rising edges of clk and cfg_clk must arrive at the block pins within 30 ps of each other, in either order, and the block's constraints add that skew to the uncertainty between the two clocks.
+cfg_clk is clk divided by two outside the block, with each rising edge of cfg_clk on a rising edge of clk. The two clocks are timed together. The rising edges of clk and cfg_clk must arrive at the block pins within 30 ps of each other, in either order, and the block's constraints add that skew to the uncertainty between the two clocks. In shift mode (scan_en 1) clk and cfg_clk both run at 100 MHz.
 
 Slice ports
 -----------
