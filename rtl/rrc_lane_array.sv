@@ -30,10 +30,9 @@ module rrc_lane_array
   localparam int EXT_BEAT_W = LANES * EXT_W;
   localparam int RECORD_W = WORD_ADDR_W + SLICE_APP_W;
   localparam int LAST_DELAY = 6;
-
-  // request stages, the later ones holding each further beat of a word
   localparam int LAST_STAGE = 3 + WORD_CYCLES;
 
+  // request stages, one more for each further beat of a word
   logic combine_request;
   logic extrinsic_request;
   logic [LAST_STAGE:2] combine_stage;
@@ -52,36 +51,11 @@ module rrc_lane_array
     end
   end
 
-  // bank select
-  logic word_clk;
-
-  rrc_clock_gate u_gate_word (
-    .clk(clk),
-    .en(combine_stage[3] || extrinsic_stage[3] || reset),
-    .scan_en(scan_en),
-    .gclk(word_clk)
-  );
-
-  for (genvar r = 0; r < SLOTS; r++) begin : g_slot
-    logic [WORD_BITS-1:0] selected;
-
-    always_comb begin
-      selected = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        selected = selected | ({WORD_BITS{read_bank[b]}} & read_data[r][b]);
-      end
-    end
-
-    always_ff @(posedge word_clk) begin
-      read_word[r] <= selected;
-    end
-  end
-
   // beat issue
   logic [WORD_CYCLES-1:0] beat_combine;
   logic [WORD_CYCLES-1:0] beat_extrinsic;
   logic beat_issue;
-  logic [BEAT_W-1:0] beat_index;
+  logic word_shift;
   logic [BEAT_W-1:0] product_index;
   logic [BEAT_W-1:0] sum_index;
 
@@ -90,6 +64,8 @@ module rrc_lane_array
   assign beat_issue = (|beat_combine) || (|beat_extrinsic);
 
   if (WORD_CYCLES > 1) begin : g_beats
+    logic [BEAT_W-1:0] beat_index;
+
     always_comb begin
       beat_index = '0;
       for (int j = 1; j < WORD_CYCLES; j++) begin
@@ -98,6 +74,8 @@ module rrc_lane_array
         end
       end
     end
+
+    assign word_shift = (|beat_combine[WORD_CYCLES-2:0]) || (|beat_extrinsic[WORD_CYCLES-2:0]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -109,9 +87,47 @@ module rrc_lane_array
       end
     end
   end else begin : g_whole_word
-    assign beat_index = '0;
+    assign word_shift = 1'b0;
     assign product_index = '0;
     assign sum_index = '0;
+  end
+
+  // bank select
+  // At six lanes the word register shifts its upper beat down after the first beat. The lanes
+  // then always read beat 0, so no select sits in front of the multiply.
+  logic word_load;
+  logic word_clk;
+
+  assign word_load = combine_stage[3] || extrinsic_stage[3];
+
+  rrc_clock_gate u_gate_word (
+    .clk(clk),
+    .en(word_load || word_shift || reset),
+    .scan_en(scan_en),
+    .gclk(word_clk)
+  );
+
+  for (genvar r = 0; r < SLOTS; r++) begin : g_slot
+    logic [WORD_BITS-1:0] selected;
+    logic [WORD_BITS-1:0] next_word;
+
+    always_comb begin
+      selected = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        selected = selected | ({WORD_BITS{read_bank[b]}} & read_data[r][b]);
+      end
+    end
+
+    if (WORD_CYCLES > 1) begin : g_shift
+      assign next_word = word_load ? selected
+                                   : {read_word[r][WORD_BITS-1 -: LLR_BEAT_W], read_word[r][WORD_BITS-1:LLR_BEAT_W]};
+    end else begin : g_load
+      assign next_word = selected;
+    end
+
+    always_ff @(posedge word_clk) begin
+      read_word[r] <= next_word;
+    end
   end
 
   // stage valids
@@ -176,6 +192,17 @@ module rrc_lane_array
 
   assign count_valid = extrinsic_stage[4];
 
+  // tripled weights
+  // Weights settle at least two cycles ahead of a request, so this extra register is ready long
+  // before the first product that uses it.
+  logic [SLOTS-1:0][WGT_W+1:0] weight_triple;
+
+  for (genvar r = 0; r < SLOTS; r++) begin : g_triple
+    always_ff @(posedge clk) begin
+      weight_triple[r] <= (WGT_W + 2)'(wgt_weight[r]) + (WGT_W + 2)'({wgt_weight[r], 1'b0});
+    end
+  end
+
   // lanes
   logic product_clk;
   logic sum_clk;
@@ -201,7 +228,7 @@ module rrc_lane_array
     logic [APP_W-1:0] app;
 
     for (genvar r = 0; r < SLOTS; r++) begin : g_slot_llr
-      assign llr[r] = read_word[r][beat_index * LLR_BEAT_W + l * LLR_W +: LLR_W];
+      assign llr[r] = read_word[r][l * LLR_W +: LLR_W];
     end
 
     assign app = record[LAST_DELAY][sum_index * APP_BEAT_W + l * APP_W +: APP_W];
@@ -211,6 +238,7 @@ module rrc_lane_array
       .sum_clk(sum_clk),
       .llr(llr),
       .weight(wgt_weight),
+      .weight_triple(weight_triple),
       .slot_valid(wgt_valid),
       .app(app),
       .combined(beat_combined[l]),
