@@ -1,0 +1,70 @@
+# Times in ps, loads in fF.
+source /opt/signoff/sdc.tcl
+
+set period 10000
+set budget [expr {0.6 * $period}]
+
+# clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+# The clock pin is driven like the data pins, by a buffer whose input edge is
+# the slowest that the top's tree delivers (60 ps).
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y -input_transition_rise 60 -input_transition_fall 60 [get_ports clk]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The macro has only a typical view, so it carries twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# mode
+# Scan shift at 100 MHz: every scanned register takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# port groups
+set sequencer_inputs [get_ports {seq_* app_data*}]
+set decoder_outputs [get_ports {cmb_* cnt_count*}]
+set detector_inputs [get_ports {cap_* pri_req pri_zero pri_addr* pri_phase*}]
+set detector_outputs [get_ports {pri_valid pri_data*}]
+set weight_inputs [get_ports {wgt_*}]
+set reset_inputs [get_ports rst_n]
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+set inputs [concat $sequencer_inputs $detector_inputs $weight_inputs $reset_inputs $scan_inputs]
+set outputs [concat $decoder_outputs $detector_outputs $scan_outputs]
+
+# drivers and loads
+# The load is one spine register (0.5 fF) and about 20 um of wire at 0.17 fF/um.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 4 $outputs
+
+# budgets
+# The functional ports keep the share of the period that they have in the
+# functional mode, so that the paths behind them stay constrained in shift.
+set outside [at_mean_arrival clk]
+
+# sequencer and decoder side
+set_input_delay {*}$outside -max $budget $sequencer_inputs
+set_input_delay {*}$outside -min 0 $sequencer_inputs
+set_output_delay {*}$outside -max $budget $decoder_outputs
+set_output_delay {*}$outside -min 0 $decoder_outputs
+
+# detector side
+set_input_delay {*}$outside -max $budget $detector_inputs
+set_input_delay {*}$outside -min 0 $detector_inputs
+set_output_delay {*}$outside -max $budget $detector_outputs
+set_output_delay {*}$outside -min 0 $detector_outputs
+
+# weights and reset
+set_input_delay {*}$outside -max $budget $weight_inputs
+set_input_delay {*}$outside -min 0 $weight_inputs
+set_input_delay {*}$outside -max $budget $reset_inputs
+set_input_delay {*}$outside -min 0 $reset_inputs
+
+# scan
+set_input_delay {*}$outside -max $budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -1,0 +1,55 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+export DESIGN_NAME = rrc_slice
+export DESIGN_NICKNAME = rrc_slice
+export PLATFORM = asap7
+
+# synthesis
+# The netlist comes from the project's own synthesis step, at the slow corner.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/rrc_slice/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/rrc_slice.func.sdc
+export FLOW_SCAN_FREE = 1
+
+# libraries and corners
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# Core 105.408 x 172.8 um for 52% of 1,074 um2 of cells and 8,427 um2 of
+# macros. The die edges lie on a 0.864 um grid in x and a 2.16 um grid in y, so
+# that a mirrored copy keeps its pins and straps on the top's tracks.
+export DIE_AREA = 0 0 107.136 174.960
+export CORE_AREA = 0.864 1.080 106.272 173.880
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_COLUMN_CHANNEL = 4.88
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.54
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/m6_bands.tcl
+# 17.28 um is 270 M6 tracks and 64 rows, and the core holds ten periods; the
+# first 90 tracks of each stay free
+export M6_BAND_PERIOD = 17.28
+export M6_BAND_FREE = 5.76
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
+
+# scan
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_DOMAINS = clk 4 0
+export SCAN_RECORD = $(RESULTS_DIR)/scan_chains.json
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
