@@ -1,0 +1,36 @@
+# gatesyn tools/synth_top.tcl: the top at the slow corner, rrc_slice kept as a
+# black box; settings come from the environment that tools/top.mk sets
+set out $::env(SYNTH_OUT)
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries, the slice's timing view last
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+read_lef $::env(SYNTH_LEFS)
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Registers stay one for one with the RTL and keep its polarity, so that the
+# scan swap and the equivalence check pair them by name.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# The units stay modules, built in place, so that cells count by unit and paths
+# name the unit they cross.
+set_keep_hierarchy -in_place rrc_spine rrc_sequencer rrc_weight_update rrc_registers
+
+read_rtl -top rrc_top -blackbox rrc_slice {*}$::env(SYNTH_FILES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Clock gates stay as instantiated, also one whose enable is constant.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+
+write_netlist $out/rrc_top.v
+report_results > $out/results.txt
+report_cell_usage > $out/cell_usage.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
