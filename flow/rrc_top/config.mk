@@ -1,0 +1,72 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+export DESIGN_NAME = rrc_top
+export DESIGN_NICKNAME = rrc_top
+export PLATFORM = asap7
+
+# synthesis
+# The netlist comes from the project's own synthesis at the slow corner, with the
+# slice as a black box.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/rrc_top/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/rrc_top.func.sdc
+export FLOW_SCAN_FREE = 1
+
+# slice views and corners
+# The slice is a hardened block: its abstract and one timing view per corner.
+export SLICE_VIEWS ?= $(PROJECT_DIR)/build/rrc_top/slice
+export CORNER = WC
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rrc_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rrc_slice_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rrc_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rrc_slice_fast.lib
+
+# floorplan
+# The die follows from the slice outline and these sizes (doc/floorplan.rst).
+export SPINE_WIDTH = 25.92
+export SLICE_CHANNEL = 10.80
+export NORTH_STRIP = 10.80
+export SOUTH_STRIP = 21.60
+export CORE_MARGIN_X = 1.728
+export CORE_MARGIN_Y = 2.16
+OUTLINE = python3 $(FLOW_DIR)/outline.py $(ADDITIONAL_LEFS) --spine $(SPINE_WIDTH) --channel $(SLICE_CHANNEL) \
+  --north $(NORTH_STRIP) --south $(SOUTH_STRIP) --margin $(CORE_MARGIN_X) $(CORE_MARGIN_Y)
+export DIE_AREA := $(shell $(OUTLINE) --print die)
+export CORE_AREA := $(shell $(OUTLINE) --print core)
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/slices.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export M7_STRAP_PITCH = 10.8
+export MESH_PITCH = 21.6
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan
+# Four chains of clk registers on ports 16 to 19 and one of cfg_clk registers on
+# port 20. The synchronizer stages stay plain flops.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_DOMAINS = clk 4 16 cfg_clk 1 20
+export SCAN_EXCLUDE = *sync_stage*
+export SCAN_RECORD = $(RESULTS_DIR)/scan_chains.json
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# clock tree
+# Port budgets follow the tree, so the constraints are read again once it is
+# built, ahead of the timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)

@@ -1,0 +1,8 @@
+# setup repair after placement
+# Ideal clocks, placement parasitics; hold waits for the tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
