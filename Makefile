@@ -39,7 +39,9 @@ SLICE_PNR = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
 synth-slice: $(SLICE_BUILD)/synth.v
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(wildcard flow/rrc_slice/* flow/scripts/*)
+SLICE_HOOKS = $(wildcard flow/rrc_slice/*) flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_HOOKS)
 	rm -rf $(SLICE_WORK)
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_BUILD)/synth.v $@
@@ -96,7 +98,7 @@ picture-slice: $(SLICE_BUILD)/placed.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PNG=$(abspath doc/images/rrc_slice_place.png) \
 	  LEFS="$(LEFS)" \
-	  openroad -no_init -gui -exit flow/scripts/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+	  openroad -no_init -exit flow/scripts/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)
