@@ -20,8 +20,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # mode
-# Scan shift is off in this mode. The flow sets FLOW_SCAN_FREE to leave scan_en
-# free, so that the shift paths get hold repair; every timing run holds it.
+# Scan shift is off in this mode, so the shift paths are timed in the shift mode
+# alone. The flow sets FLOW_SCAN_FREE to leave scan_en free, so that the shift
+# paths get hold repair; every timing run holds it.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -20,7 +20,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # mode
-# Scan shift at 100 MHz: every scanned register takes its scan input.
+# Scan shift at 100 MHz: every scanned register takes its scan input, so the
+# functional paths into the registers are timed in the functional mode alone.
 set_case_analysis 1 [get_ports scan_en]
 
 # port groups

@@ -18,3 +18,19 @@ On the global placement of slice_place_01 all 51 checks pass. To see it fail, th
      - ``FAIL g_store[1].g_bank[2].u_sram.u_macro N FIXED``, 1 check failed, exit 1
 
 A trial netlist much smaller than the slice also failed the utilization check (41.1% against 52%), as it should. Other faults, such as a pin moved off the east edge or a broken chain link, were not planted.
+
+The database checks of the CI step (``flow/scripts/checks.tcl``) were seen to fail in the same way, each on a copy of the global placement or of the functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault planted
+     - Result
+   * - A port pattern that matches nothing (``pri_spare*``) in the constraints
+     - ``get_ports pri_spare* matches nothing``, exit 1
+   * - The maximum output delay of the scan outputs left out
+     - ``There are 4 unconstrained endpoints``, exit 1
+   * - Macro g_store[1].g_bank[1] moved onto its neighbours, off the site grid
+     - off the site grid, overlaps with three macros, and check_placement failing, exit 1
+   * - The VDD pin of one cell disconnected
+     - ``has no supply net``, and check_power_grid failing on VDD and VSS, exit 1

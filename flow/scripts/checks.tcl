@@ -14,13 +14,18 @@ proc failure {text} {
 }
 
 # constraints
-# An SDC command that fails stops the script, and so does a query that matches
-# nothing, unless it is written with -quiet.
+# An SDC command that fails stops the script, and so does a pattern that
+# matches nothing, unless its query is written with -quiet.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command ::unchecked_$command
   proc $command {args} [format {
     set found [::unchecked_%1$s {*}$args]
-    if {[llength $found] == 0 && "-quiet" ni $args} { error "%1$s $args matches nothing" }
+    set patterns [lindex $args end]
+    if {"-quiet" ni $args && "-of_objects" ni $args && ![string match -* $patterns]} {
+      foreach pattern $patterns {
+        if {[llength [::unchecked_%1$s -quiet $pattern]] == 0} { error "%1$s $pattern matches nothing" }
+      }
+    }
     return $found
   } $command]
 }
@@ -56,8 +61,7 @@ foreach inst [$block getInsts] {
 }
 foreach first $macros {
   set a [$first getBBox]
-  foreach second $macros {
-    if {$first eq $second} continue
+  foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
     set b [$second getBBox]
     if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
       failure "macros [$first getName] and [$second getName] overlap"
