@@ -47,15 +47,19 @@ $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_HOOKS)
 	cp $(SLICE_BUILD)/synth.v $@
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 
+# Each call's output goes to a log beside the flow's own, and its tail is shown
+# when it fails.
+slice_flow = $(SLICE_FLOW) $(1) > $(SLICE_BUILD)/flow.log 2>&1 || { tail -30 $(SLICE_BUILD)/flow.log; exit 1; }
+
 floorplan-slice: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_FLOW) $(SLICE_RESULTS)/2_floorplan.odb
+	$(call slice_flow,$(SLICE_RESULTS)/2_floorplan.odb)
 
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_FLOW) $@
+	$(call slice_flow,$@)
 
 $(SLICE_RESULTS)/3_6_place_repair_timing.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
-	$(SLICE_FLOW) $(SLICE_RESULTS)/3_place.odb
-	$(SLICE_FLOW) $@
+	$(call slice_flow,$(SLICE_RESULTS)/3_place.odb)
+	$(call slice_flow,$@)
 
 # placed views for the checks, the picture and sign-off's early run
 $(SLICE_BUILD)/place_gp.def $(SLICE_BUILD)/place_gp.v: $(SLICE_RESULTS)/3_3_place_gp.odb
@@ -75,7 +79,7 @@ place-slice: $(SLICE_BUILD)/placed.def
 	tail -4 $(SLICE_BUILD)/placed.timing.rpt
 
 # CI: synthesis and global placement, then the checks of that database
-ci-slice: checks-slice equivalence-slice early-slice check-floorplan-slice
+ci-slice: checks-slice check-floorplan-slice equivalence-slice early-slice
 
 checks-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
 	for mode in func shift; do \
