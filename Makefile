@@ -26,6 +26,7 @@ SLICE_RESULTS = $(SLICE_WORK)/results/asap7/rrc_slice/base
 all: place-slice
 
 include $(wildcard tools/*.mk)
+-include flow/rrc_top/rrc_top.mk
 
 # slice flow
 # The flow starts from the project's netlist. make -o keeps it from being made

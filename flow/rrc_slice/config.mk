@@ -20,7 +20,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# Core 105.408 x 172.8 um for 52% of 1,074 um2 of cells and 8,427 um2 of
+# Core 105.408 x 172.8 um for 52% of 1,086 um2 of cells and 8,427 um2 of
 # macros. The die edges lie on a 0.864 um grid in x and a 2.16 um grid in y, so
 # that a mirrored copy keeps its pins and straps on the top's tracks.
 export DIE_AREA = 0 0 107.136 174.960
