@@ -96,4 +96,9 @@ Two faults of the flow were found on earlier runs, the first on the RTL of fba46
      - 9 rails beside macro ends without a via to the straps (PDN-0257)
      - every rail joined, check_power_grid clean on VDD and VSS
 
+CI step
+-------
+
+``make ci-slice`` runs synthesis, the flow to global placement, the database checks in both modes, the floorplan check, the equivalence check of the placed netlist against the RTL and the early sign-off. From an empty build folder it took 1 min 26 s at four threads: synthesis 7 s, the flow 25 s, the database checks 4 s, the floorplan check under 1 s, equivalence 5 s (EQUIVALENT, twelve macros compared at their pins, scan_en held at 0) and the early sign-off 45 s, which fails until the configuration has port budgets (slice_early_01).
+
 Not checked here: routing, the clock tree, hold at the fast corner with a built tree, and IR drop.
