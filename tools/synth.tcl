@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl: settings come from the environment that tools/tools.mk sets
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 
