@@ -41,7 +41,7 @@ define top-equivalence
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: 'rrc_top'" \
 	  "verilog_design2_top: 'rrc_top'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(TOP_SLOW_LIBS),'$(lib)'))]" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(TOP_LAYOUT_SLOW_LIBS),'$(lib)'))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
