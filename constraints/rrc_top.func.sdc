@@ -71,17 +71,22 @@ set_output_delay {*}$config -max 800 $axi_out
 set_output_delay {*}$config -min 0 $axi_out
 
 # scan, east
-# The chains carry nothing in functional mode and are timed with no outside delay. Chains 0 to 19 are clocked by clk and chain 20 by cfg_clk.
+# The chains carry nothing in functional mode. Their ports keep 40% of the clk period outside the block, as in
+# shift mode. Chains 0 to 19 are clocked by clk and chain 20 by cfg_clk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay {*}$config 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$config 0 [get_ports {scan_out[20]}]
+set_input_delay {*}$core -max 355 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 355 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$config -max 355 [get_ports {scan_in[20]}]
+set_input_delay {*}$config -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$config -max 355 [get_ports {scan_out[20]}]
+set_output_delay {*}$config -min 0 [get_ports {scan_out[20]}]
 if {$scan_en_free} {
   set_input_delay {*}$core 0 [get_ports scan_en]
 }

@@ -14,7 +14,9 @@ export FLOW_SCAN_FREE = 1
 
 # slice views and corners
 # The slice is a hardened block: its abstract and one timing view per corner.
+# RVT cells are the first flavour, and the repair may take LVT ones on late paths.
 export SLICE_VIEWS ?= $(PROJECT_DIR)/build/rrc_top/slice
+export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rrc_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rrc_slice_slow.lib
@@ -23,17 +25,18 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rrc_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rrc_slice_fast.lib
 
 # floorplan
-# The die follows from the slice outline and these sizes (doc/floorplan.rst).
+# The die follows from the slice outline and these sizes (runs/top_place_01.rst).
 export SPINE_WIDTH = 25.92
 export SLICE_CHANNEL = 10.80
 export NORTH_STRIP = 10.80
 export SOUTH_STRIP = 21.60
 export CORE_MARGIN_X = 1.728
 export CORE_MARGIN_Y = 2.16
-OUTLINE = python3 $(FLOW_DIR)/outline.py $(ADDITIONAL_LEFS) --spine $(SPINE_WIDTH) --channel $(SLICE_CHANNEL) \
+OUTLINE = python3 $(FLOW_DIR)/outline.py $(SLICE_VIEWS)/rrc_slice.lef --spine $(SPINE_WIDTH) --channel $(SLICE_CHANNEL) \
   --north $(NORTH_STRIP) --south $(SOUTH_STRIP) --margin $(CORE_MARGIN_X) $(CORE_MARGIN_Y)
 export DIE_AREA := $(shell $(OUTLINE) --print die)
 export CORE_AREA := $(shell $(OUTLINE) --print core)
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/slices.tcl
 export MACRO_ROWS_HALO_X = 0.54

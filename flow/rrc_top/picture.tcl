@@ -7,12 +7,16 @@ read_def $::env(DEF)
 # The viewer learns of a design read from DEF only when told, and draws nothing
 # without a given area.
 gui::design_created
-gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M7" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible false
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Detailed view" visible true
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
 save_image -area $area -width 500 $::env(PNG)

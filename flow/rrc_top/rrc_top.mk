@@ -10,11 +10,13 @@ space := $(subst ,, )
 include tools/top.mk
 
 # libraries by corner; the slice's SRAM has a typical view only
-TOP_CELL_GROUPS = AO_RVT_%_nldm_211120.lib.gz INVBUF_RVT_%_nldm_220122.lib.gz OA_RVT_%_nldm_211120.lib.gz \
-  SEQ_RVT_%_nldm_220123.lib SIMPLE_RVT_%_nldm_211120.lib.gz
-top_libs = $(foreach group,$(TOP_CELL_GROUPS),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(1),$(group)))
-TOP_SLOW_LIBS = $(call top_libs,SS)
+TOP_CELL_GROUPS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+  SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+top_libs = $(foreach vt,$(2),$(foreach group,$(TOP_CELL_GROUPS),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1),$(group))))
+TOP_SLOW_LIBS = $(call top_libs,SS,RVT)
+TOP_LAYOUT_SLOW_LIBS = $(call top_libs,SS,RVT LVT)
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+TOP_LAYOUT_LEFS = $(TOP_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
@@ -52,7 +54,7 @@ $(TOP_VIEWS)/rrc_slice.sdc: constraints/rrc_slice.func.sdc
 
 $(TOP_VIEWS)/rrc_slice_%.lib: $(SLICE_PLACED) $(TOP_VIEWS)/rrc_slice.sdc flow/rrc_top/slice_views.tcl
 	SLICE_DB=$(abspath $(SLICE_PLACED)) SLICE_SDC=$(TOP_VIEWS)/rrc_slice.sdc CORNER_NAME=$* \
-	  LIBS="$(call top_libs,$(top_corner_$*)) $(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIBS="$(call top_libs,$(top_corner_$*),RVT) $(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEWS=$(TOP_VIEWS) WRITE_LEF=$(if $(filter slow,$*),1,0) FLOW_SCAN_FREE=1 \
 	  $(TOP_PNR) flow/rrc_top/slice_views.tcl > $(TOP_VIEWS)/views_$*.log 2>&1 \
 	  || (tail -20 $(TOP_VIEWS)/views_$*.log; exit 1)
@@ -79,10 +81,16 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v $(TOP_SDC)
 	cp $(TOP_BUILD)/synth.v $@
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
-floorplan-top: $(TOP_RESULTS)/1_2_yosys.v views-top
+floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEW_FILES)
+	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	$(TOP_FLOW) $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(wildcard flow/rrc_top/*) $(wildcard flow/scripts/*) | views-top
+# The flow does not see its hooks change, so their results go first.
+TOP_HOOKS = flow/rrc_top/config.mk flow/rrc_top/outline.py \
+  $(filter-out %report_timing.tcl %picture.tcl %slice_views.tcl,$(wildcard flow/rrc_top/*.tcl))
+TOP_VIEW_FILES = $(TOP_VIEWS)/rrc_slice.lef $(TOP_VIEWS)/rrc_slice_slow.lib $(TOP_VIEWS)/rrc_slice_fast.lib
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_HOOKS) $(TOP_VIEW_FILES)
+	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	$(TOP_FLOW) $@
 
 # placed views for the checks, the picture and sign-off's early run
@@ -93,21 +101,22 @@ $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v: $(TOP_RESULTS)/3_place.odb
 
 place-top: $(TOP_BUILD)/placed.def
 	DESIGN_ODB=$(TOP_RESULTS)/3_place.odb SDC=$(abspath $(TOP_SDC)) \
-	  LIBS="$(TOP_SLOW_LIBS) $(TOP_VIEWS)/rrc_slice_slow.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  REPORT=$(abspath $(TOP_BUILD))/placed.timing.rpt $(TOP_PNR) flow/scripts/report_timing.tcl \
+	  LIBS="$(TOP_LAYOUT_SLOW_LIBS) $(TOP_VIEWS)/rrc_slice_slow.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT=$(abspath $(TOP_BUILD))/placed.timing.rpt $(TOP_PNR) flow/rrc_top/report_timing.tcl \
 	  > $(TOP_BUILD)/placed.timing.log 2>&1
 	tail -4 $(TOP_BUILD)/placed.timing.rpt
 
 # sign-off's early run, on the placed design
+TOP_SIGNOFF ?= signoff/rrc_top.toml
 early-top: $(TOP_BUILD)/placed.def
-	signoff run signoff/rrc_top.toml --early $< --out $(abspath $(TOP_BUILD))/early \
+	signoff run $(TOP_SIGNOFF) --early $< --out $(abspath $(TOP_BUILD))/early \
 	  > $(TOP_BUILD)/early.log 2>&1 || (tail -30 $(TOP_BUILD)/early.log; exit 1)
 	tail -3 $(TOP_BUILD)/early.log
 
 picture-top: $(TOP_BUILD)/placed.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PNG=$(abspath doc/images/rrc_top_place.png) \
-	  LEFS="$(TOP_LEFS) $(TOP_VIEWS)/rrc_slice.lef" \
+	  LEFS="$(TOP_LAYOUT_LEFS) $(TOP_VIEWS)/rrc_slice.lef" \
 	  openroad -no_init -gui -exit flow/rrc_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
 equivalence-top: $(TOP_BUILD)/placed.v

@@ -12,7 +12,7 @@ write_timing_model -library_name rrc_slice_$corner -cell_name rrc_slice $::env(V
 puts "timing view $corner written"
 
 if {!$::env(WRITE_LEF)} {
-  return
+  exit
 }
 
 # abstract
@@ -28,7 +28,7 @@ set bands {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] eq "M6"} {
-    lappend bands [list [$box yLow] [$box yHigh]]
+    lappend bands [list [$box yMin] [$box yMax]]
   }
 }
 set bands [lsort -integer -index 0 $bands]
