@@ -23,3 +23,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# slice port budgets: every port is registered inside, and 60% of the period belongs to the top
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5334]
+output_ns = [0.0, 0.5334]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
