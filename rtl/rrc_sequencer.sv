@@ -54,6 +54,9 @@ module rrc_sequencer
   localparam int CREDIT_W = 4;
   localparam int PREPARE_CYCLES = 2;
 
+  // The slice counts are loaded beside the slices and then summed in two steps.
+  localparam int SUM_CYCLES = 2;
+
   // Disagreement counts are final, and the last captured word is written, this many cycles after the
   // last request reaches the slice inputs.
   localparam int SETTLE_CYCLES = 10;
@@ -141,6 +144,9 @@ module rrc_sequencer
   logic requests_done;
   logic capture_done;
   logic capture_last;
+  logic capture_second_last;
+  logic capture_all_taken;
+  logic capture_one_left;
   logic delivered_done;
   logic det_fire;
   logic prior_issue;
@@ -159,6 +165,7 @@ module rrc_sequencer
   assign requests_done = issue_word == WORD_ADDR_W'(WORDS);
   assign capture_done = capture_word == WORD_ADDR_W'(WORDS);
   assign capture_last = (capture_word == WORD_ADDR_W'(WORDS - 1)) & (capture_phase == 2'd2);
+  assign capture_second_last = (capture_word == WORD_ADDR_W'(WORDS - 1)) & (capture_phase == 2'd1);
   assign delivered_done = delivered_word == WORD_ADDR_W'(WORDS);
   assign det_fire = det_llr_valid & det_llr_ready;
 
@@ -182,11 +189,13 @@ module rrc_sequencer
     end
   end
 
+  // The capture position moves on with the registered request, one cycle after the detector beat, so
+  // that det_llr_valid meets no counter before its first register. It then names the beat in cap_valid.
   always_ff @(posedge clk) begin
     if (core_reset || start) begin
       capture_word <= '0;
       capture_phase <= '0;
-    end else if (det_fire) begin
+    end else if (cap_valid) begin
       if (capture_phase != 2'd2) begin
         capture_phase <= capture_phase + 2'd1;
       end else begin
@@ -195,6 +204,9 @@ module rrc_sequencer
       end
     end
   end
+
+  assign cap_addr = capture_word;
+  assign cap_phase = capture_phase;
 
   always_ff @(posedge clk) begin
     if (core_reset || start) begin
@@ -233,8 +245,10 @@ module rrc_sequencer
       settle <= '0;
     end else if (start) begin
       settle <= 4'(PREPARE_CYCLES);
-    end else if (det_fire || extrinsic_issue) begin
+    end else if (cap_valid || extrinsic_issue) begin
       settle <= 4'(SETTLE_CYCLES);
+    end else if (state == STATE_EXTRINSIC && next_state == STATE_COLLECT) begin
+      settle <= 4'(SUM_CYCLES);
     end else if (settle != '0) begin
       settle <= settle - 4'd1;
     end
@@ -280,7 +294,9 @@ module rrc_sequencer
         end
       end
       STATE_COLLECT: begin
-        next_state = STATE_FINISH;
+        if (settle == '0) begin
+          next_state = STATE_FINISH;
+        end
       end
       STATE_UPDATE: begin
         if (update_done) begin
@@ -304,11 +320,15 @@ module rrc_sequencer
   assign finish = state == STATE_FINISH;
 
   // detector handshake
+  // Beats taken so far are the capture position plus the one in cap_valid.
+  assign capture_all_taken = capture_done | (capture_last & cap_valid);
+  assign capture_one_left = (capture_last & ~cap_valid) | (capture_second_last & cap_valid);
+
   always_ff @(posedge clk) begin
     if (port_reset) begin
       det_llr_ready <= 1'b0;
     end else begin
-      det_llr_ready <= (state == STATE_CAPTURE) & ~capture_done & ~(det_fire & capture_last);
+      det_llr_ready <= (state == STATE_CAPTURE) & ~capture_all_taken & ~(capture_one_left & det_fire);
     end
   end
 
@@ -340,8 +360,6 @@ module rrc_sequencer
   always_ff @(posedge clk) begin
     request_addr <= issue_word;
     request_phase <= issue_phase;
-    cap_addr <= capture_word;
-    cap_phase <= capture_phase;
     pri_zero <= ~prior_valid;
   end
 

@@ -214,6 +214,7 @@ module rrc_top
     .update_start(update_start),
     .update_done(update_done),
     .finish(finish),
+    .count_load(count_load),
     .slice_count(slice_count),
     .slot_valid(slot_valid),
     .slot_weight(slot_weight),

@@ -15,6 +15,7 @@ module rrc_weight_update
   output logic update_done,
   input  logic finish,
 
+  input  logic count_load,
   input  logic [SLICES-1:0][SLICE_CNT_W-1:0] slice_count,
 
   output logic [SLOTS-1:0] slot_valid,
@@ -28,70 +29,126 @@ module rrc_weight_update
   localparam int PENALTY_SHIFT = 10;
   localparam logic [WGT_W-1:0] WEIGHT_MAX = '1;
 
-  // slice count sums
-  logic [SLOTS-1:0][DSUM_W-1:0] count_sum;
+  // slice count sums, in steps after the counts are loaded beside the slices
+  logic pair_load;
+  logic total_load;
+  logic [SLOTS-1:0][1:0][DSUM_W-1:0] count_pair;
+  logic [SLOTS-1:0][DSUM_W-1:0] count_total;
 
-  always_comb begin
-    for (int r = 0; r < SLOTS; r++) begin
-      count_sum[r] = '0;
-      for (int s = 0; s < SLICES; s++) begin
-        count_sum[r] = count_sum[r] + DSUM_W'(slice_count[s][CNT_W*r +: CNT_W]);
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pair_load <= 1'b0;
+      total_load <= 1'b0;
+    end else begin
+      pair_load <= count_load;
+      total_load <= pair_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_load) begin
+      for (int r = 0; r < SLOTS; r++) begin
+        count_pair[r][0] <= DSUM_W'(slice_count[0][CNT_W*r +: CNT_W]) + DSUM_W'(slice_count[1][CNT_W*r +: CNT_W]);
+        count_pair[r][1] <= DSUM_W'(slice_count[2][CNT_W*r +: CNT_W]) + DSUM_W'(slice_count[3][CNT_W*r +: CNT_W]);
       end
     end
   end
 
-  // one slot per cycle through one multiplier
+  always_ff @(posedge clk) begin
+    if (total_load) begin
+      for (int r = 0; r < SLOTS; r++) begin
+        count_total[r] <= count_pair[r][0] + count_pair[r][1];
+      end
+    end
+  end
+
+  // penalty products, one slope bit per cycle
+  // A whole 16 x 8 product does not fit one clock period at the slow corner, so each slot takes eight
+  // steps of add and shift right, least significant slope bit first, and a ninth that writes its weight.
+  localparam int WRITE_STEP = 8;
+
   logic update_active;
   logic [1:0] update_slot;
-  logic product_ready;
-  logic [1:0] product_slot;
-  logic [PRODUCT_W-PENALTY_SHIFT-1:0] penalty_full;
+  logic [3:0] update_step;
+  logic update_write;
+  logic load_multiplicand;
+  logic [1:0] load_slot;
+  logic [DSUM_W-1:0] load_count;
+  logic [DSUM_W-1:0] multiplicand;
+  logic [7:0] slope_bits;
+  logic [DSUM_W:0] partial_sum;
 
   // The low product bits fall below one step of weight.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [PRODUCT_W-1:0] penalty_product;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign penalty_product = disagreement_count[update_slot] * active_slope;
+  assign update_write = update_active & (update_step == 4'(WRITE_STEP));
+  assign load_multiplicand = update_start | update_write;
+  assign load_slot = update_start ? 2'd0 : update_slot + 2'd1;
+
+  always_comb begin
+    case (load_slot)
+      2'd0: load_count = disagreement_count[0];
+      2'd1: load_count = disagreement_count[1];
+      2'd2: load_count = disagreement_count[2];
+      default: load_count = '0;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       update_active <= 1'b0;
       update_slot <= '0;
-      product_ready <= 1'b0;
+      update_step <= '0;
       update_done <= 1'b0;
     end else begin
+      update_done <= update_write & (update_slot == 2'(SLOTS - 1));
       if (update_start) begin
         update_active <= 1'b1;
         update_slot <= '0;
-      end else if (update_active) begin
-        update_slot <= update_slot + 2'd1;
+        update_step <= '0;
+      end else if (update_write) begin
+        update_step <= '0;
+        update_slot <= load_slot;
         if (update_slot == 2'(SLOTS - 1)) begin
           update_active <= 1'b0;
         end
+      end else if (update_active) begin
+        update_step <= update_step + 4'd1;
       end
-      product_ready <= update_active;
-      update_done <= product_ready & (product_slot == 2'(SLOTS - 1));
     end
   end
 
+  assign partial_sum = {1'b0, penalty_product[PRODUCT_W-1:8]} + (slope_bits[0] ? {1'b0, multiplicand} : '0);
+
   always_ff @(posedge clk) begin
-    if (update_active) begin
-      penalty_full <= penalty_product[PRODUCT_W-1:PENALTY_SHIFT];
-      product_slot <= update_slot;
+    if (load_multiplicand) begin
+      multiplicand <= load_count;
+      slope_bits <= active_slope;
+      penalty_product <= '0;
+    end else if (update_active) begin
+      slope_bits <= slope_bits >> 1;
+      penalty_product <= {partial_sum, penalty_product[7:1]};
     end
   end
 
   // The penalty is clamped before it is subtracted, so that a worse read never gets a higher weight.
+  logic [PRODUCT_W-PENALTY_SHIFT-1:0] penalty_full;
   logic [WGT_W-1:0] penalty;
   logic [WGT_W-1:0] reduced_weight;
   logic [WGT_W-1:0] updated_weight;
 
+  assign penalty_full = penalty_product[PRODUCT_W-1:PENALTY_SHIFT];
   assign penalty = (|penalty_full[PRODUCT_W-PENALTY_SHIFT-1:WGT_W]) ? WEIGHT_MAX : penalty_full[WGT_W-1:0];
   assign reduced_weight = WEIGHT_MAX - penalty;
   assign updated_weight = (reduced_weight < active_floor) ? active_floor : reduced_weight;
 
   // slot state
+  logic [SLOTS:0] slot_valid_padded;
+
+  assign slot_valid_padded = {1'b0, slot_valid};
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       slot_valid <= '0;
@@ -104,8 +161,8 @@ module rrc_weight_update
         slot_valid[active_slot] <= 1'b0;
         slot_weight[active_slot] <= '0;
       end
-      if (product_ready) begin
-        slot_weight[product_slot] <= slot_valid[product_slot] ? updated_weight : '0;
+      if (update_write) begin
+        slot_weight[update_slot] <= slot_valid_padded[update_slot] ? updated_weight : '0;
       end
       if (finish) begin
         case (active_op)
@@ -124,7 +181,7 @@ module rrc_weight_update
             combine_open <= 1'b1;
           end
           OP_EXTRINSIC: begin
-            disagreement_count <= count_sum;
+            disagreement_count <= count_total;
             prior_valid <= 1'b1;
             combine_open <= 1'b0;
           end
