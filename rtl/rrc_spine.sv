@@ -7,7 +7,6 @@ module rrc_spine
   input  logic clk,
   input  logic scan_en,
   input  logic core_reset_sync,
-  input  logic core_reset,
 
   input  logic det_llr_valid,
   input  logic det_llr_ready,
@@ -74,12 +73,23 @@ module rrc_spine
   localparam int PRIOR_SKID_DEPTH = PRIOR_BUFFER_DEPTH - 1;
   localparam int POINTER_W = 4;
 
-  // reset
-  logic port_reset;
+  // resets
+  // Each end of the spine, and the registers beside each slice, take their own copy of the core reset,
+  // equal to the sequencer's, so that no one register drives the reset across the die.
+  logic north_reset;
+  logic south_reset;
+  logic north_port_reset;
+  logic south_port_reset;
+
+  always_ff @(posedge clk) begin
+    north_reset <= core_reset_sync;
+    south_reset <= core_reset_sync;
+  end
 
   // The handshake outputs fall at the edge where the synchronizer output rises, one cycle before the
   // logic behind them is reset.
-  assign port_reset = core_reset_sync | core_reset;
+  assign north_port_reset = core_reset_sync | north_reset;
+  assign south_port_reset = core_reset_sync | south_reset;
 
   // detector input stage, north
   logic det_fire;
@@ -90,7 +100,7 @@ module rrc_spine
 
   rrc_clock_gate u_north_llr_gate (
     .clk(clk),
-    .en(det_fire | core_reset),
+    .en(det_fire | north_reset),
     .scan_en(scan_en),
     .gclk(north_llr_clock)
   );
@@ -100,6 +110,8 @@ module rrc_spine
   end
 
   // a-posteriori input buffer, south
+  // The count and the beats still expected move with the registered beat (app_added), so that
+  // dec_app_valid meets only the ready logic and the entry enables before its first register.
   logic app_fire;
   logic app_pop;
   logic [1:0] app_write;
@@ -108,24 +120,32 @@ module rrc_spine
   logic [2:0] app_count_next;
   logic [WORD_ADDR_W-1:0] app_remaining;
   logic [WORD_ADDR_W-1:0] app_remaining_next;
+  logic app_full_next;
+  logic app_done_next;
   logic [DEC_APP_W-1:0] app_entry [APP_DEPTH];
   logic [DEC_APP_W-1:0] app_head;
 
   assign app_fire = dec_app_valid & dec_app_ready;
   assign app_pop = seq_valid & seq_ext;
-  assign app_count_next = app_count + 3'(app_fire) - 3'(app_pop);
-  assign app_remaining_next = app_start ? WORD_ADDR_W'(DECODER_BEATS) : app_remaining - WORD_ADDR_W'(app_fire);
+  assign app_count_next = app_count + 3'(app_added) - 3'(app_pop);
+  assign app_remaining_next = app_start ? WORD_ADDR_W'(DECODER_BEATS) : app_remaining - WORD_ADDR_W'(app_added);
+  assign app_full_next = (app_count_next == 3'(APP_DEPTH)) | ((app_count_next == 3'(APP_DEPTH - 1)) & app_fire);
+  assign app_done_next = (app_remaining_next == '0) | ((app_remaining_next == WORD_ADDR_W'(1)) & app_fire);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (south_reset) begin
       app_write <= '0;
       app_read <= '0;
       app_count <= '0;
       app_remaining <= '0;
       app_added <= 1'b0;
     end else begin
-      app_write <= app_write + 2'(app_fire);
-      app_read <= app_read + 2'(app_pop);
+      if (app_fire) begin
+        app_write <= app_write + 2'd1;
+      end
+      if (app_pop) begin
+        app_read <= app_read + 2'd1;
+      end
       app_count <= app_count_next;
       app_remaining <= app_remaining_next;
       app_added <= app_fire;
@@ -133,10 +153,10 @@ module rrc_spine
   end
 
   always_ff @(posedge clk) begin
-    if (port_reset) begin
+    if (south_port_reset) begin
       dec_app_ready <= 1'b0;
     end else begin
-      dec_app_ready <= (app_remaining_next != '0) & (app_count_next != 3'(APP_DEPTH));
+      dec_app_ready <= ~app_full_next & ~app_done_next;
     end
   end
 
@@ -146,7 +166,7 @@ module rrc_spine
 
     rrc_clock_gate u_gate (
       .clk(clk),
-      .en((app_fire & (app_write == 2'(e))) | core_reset),
+      .en((app_fire & (app_write == 2'(e))) | south_reset),
       .scan_en(scan_en),
       .gclk(entry_clock)
     );
@@ -167,6 +187,7 @@ module rrc_spine
   logic [SLICES-1:0][GROUP_W-1:0] side_prior_data;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic side_reset;
     logic rst_n_sent;
     logic slice_in_reset;
     logic output_reset;
@@ -199,12 +220,16 @@ module rrc_spine
 
     // requests
     always_ff @(posedge clk) begin
-      rst_n_sent <= ~core_reset;
+      side_reset <= core_reset_sync;
+    end
+
+    always_ff @(posedge clk) begin
+      rst_n_sent <= ~side_reset;
       slice_in_reset <= ~rst_n_sent;
     end
 
     always_ff @(posedge clk) begin
-      if (core_reset) begin
+      if (side_reset) begin
         seq_valid_sent <= 1'b0;
         seq_clear_sent <= 1'b0;
         cap_valid_sent <= 1'b0;
@@ -238,7 +263,7 @@ module rrc_spine
 
     rrc_clock_gate u_app_gate (
       .clk(clk),
-      .en(app_pop | core_reset),
+      .en(app_pop | side_reset),
       .scan_en(scan_en),
       .gclk(app_clock)
     );
@@ -249,7 +274,7 @@ module rrc_spine
 
     rrc_clock_gate u_cap_gate (
       .clk(clk),
-      .en(cap_valid | core_reset),
+      .en(cap_valid | side_reset),
       .scan_en(scan_en),
       .gclk(cap_clock)
     );
@@ -261,7 +286,7 @@ module rrc_spine
     // results
     // The slice clears its pipeline two edges after its rst_n falls. Its outputs are ignored until then,
     // so that a short reset passes on no beat of a dropped request.
-    assign output_reset = core_reset | ~rst_n_sent | slice_in_reset;
+    assign output_reset = side_reset | ~rst_n_sent | slice_in_reset;
 
     always_ff @(posedge clk) begin
       if (output_reset) begin
@@ -275,7 +300,7 @@ module rrc_spine
 
     rrc_clock_gate u_llr_gate (
       .clk(clk),
-      .en(slice_cmb_valid[s] | core_reset),
+      .en(slice_cmb_valid[s] | side_reset),
       .scan_en(scan_en),
       .gclk(llr_clock)
     );
@@ -286,7 +311,7 @@ module rrc_spine
 
     rrc_clock_gate u_prior_gate (
       .clk(clk),
-      .en(slice_pri_valid[s] | core_reset),
+      .en(slice_pri_valid[s] | side_reset),
       .scan_en(scan_en),
       .gclk(prior_clock)
     );
@@ -297,7 +322,7 @@ module rrc_spine
 
     rrc_clock_gate u_count_gate (
       .clk(clk),
-      .en(count_load | core_reset),
+      .en(count_load | side_reset),
       .scan_en(scan_en),
       .gclk(count_clock)
     );
@@ -347,7 +372,7 @@ module rrc_spine
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (south_reset) begin
       south_llr_valid <= 1'b0;
     end else begin
       south_llr_valid <= side_llr_valid[0];
@@ -356,7 +381,7 @@ module rrc_spine
 
   rrc_clock_gate u_south_llr_gate (
     .clk(clk),
-    .en(side_llr_valid[0] | core_reset),
+    .en(side_llr_valid[0] | south_reset),
     .scan_en(scan_en),
     .gclk(south_llr_clock)
   );
@@ -366,35 +391,51 @@ module rrc_spine
   end
 
   // combined LLR output register and skid buffer
+  // The pointers are one-hot and the skid occupancy is also kept as a flag, so that the selects of the
+  // wide output multiplexer come straight from registers.
   logic llr_output_free;
   logic llr_skid_push;
   logic llr_skid_pop;
   logic llr_output_load;
   logic llr_output_clock;
-  logic [POINTER_W-1:0] llr_skid_write;
-  logic [POINTER_W-1:0] llr_skid_read;
+  logic llr_skid_filled;
+  logic llr_skid_single;
+  logic [LLR_SKID_DEPTH-1:0] llr_skid_write;
+  logic [LLR_SKID_DEPTH-1:0] llr_skid_read;
   logic [POINTER_W-1:0] llr_skid_count;
+  logic [POINTER_W-1:0] llr_skid_count_up;
+  logic [POINTER_W-1:0] llr_skid_count_down;
   logic [DEC_LLR_W-1:0] llr_skid_entry [LLR_SKID_DEPTH];
+  logic [DEC_LLR_W-1:0] llr_skid_head;
 
   assign llr_output_free = ~dec_llr_valid | dec_llr_ready;
-  assign llr_skid_pop = llr_output_free & (llr_skid_count != '0);
-  assign llr_skid_push = south_llr_valid & ~(llr_output_free & (llr_skid_count == '0));
-  assign llr_output_load = llr_output_free & ((llr_skid_count != '0) | south_llr_valid);
+  assign llr_skid_count_up = llr_skid_count + 1'b1;
+  assign llr_skid_count_down = llr_skid_count - 1'b1;
+  assign llr_skid_single = llr_skid_count == POINTER_W'(1);
+  assign llr_skid_pop = llr_output_free & llr_skid_filled;
+  assign llr_skid_push = south_llr_valid & ~(llr_output_free & ~llr_skid_filled);
+  assign llr_output_load = llr_output_free & (llr_skid_filled | south_llr_valid);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      llr_skid_write <= '0;
-      llr_skid_read <= '0;
+    if (south_reset) begin
+      llr_skid_write <= LLR_SKID_DEPTH'(1);
+      llr_skid_read <= LLR_SKID_DEPTH'(1);
       llr_skid_count <= '0;
+      llr_skid_filled <= 1'b0;
       llr_taken <= 1'b0;
     end else begin
       if (llr_skid_push) begin
-        llr_skid_write <= (llr_skid_write == POINTER_W'(LLR_SKID_DEPTH - 1)) ? '0 : llr_skid_write + 1'b1;
+        llr_skid_write <= {llr_skid_write[LLR_SKID_DEPTH-2:0], llr_skid_write[LLR_SKID_DEPTH-1]};
       end
       if (llr_skid_pop) begin
-        llr_skid_read <= (llr_skid_read == POINTER_W'(LLR_SKID_DEPTH - 1)) ? '0 : llr_skid_read + 1'b1;
+        llr_skid_read <= {llr_skid_read[LLR_SKID_DEPTH-2:0], llr_skid_read[LLR_SKID_DEPTH-1]};
       end
-      llr_skid_count <= llr_skid_count + POINTER_W'(llr_skid_push) - POINTER_W'(llr_skid_pop);
+      if (llr_skid_push && !llr_skid_pop) begin
+        llr_skid_count <= llr_skid_count_up;
+      end else if (llr_skid_pop && !llr_skid_push) begin
+        llr_skid_count <= llr_skid_count_down;
+      end
+      llr_skid_filled <= llr_skid_push | (llr_skid_filled & ~(llr_skid_pop & llr_skid_single));
       llr_taken <= dec_llr_valid & dec_llr_ready;
     end
   end
@@ -405,7 +446,7 @@ module rrc_spine
 
     rrc_clock_gate u_gate (
       .clk(clk),
-      .en((llr_skid_push & (llr_skid_write == POINTER_W'(e))) | core_reset),
+      .en((llr_skid_push & llr_skid_write[e]) | south_reset),
       .scan_en(scan_en),
       .gclk(entry_clock)
     );
@@ -417,23 +458,30 @@ module rrc_spine
     assign llr_skid_entry[e] = entry_data;
   end
 
+  always_comb begin
+    llr_skid_head = '0;
+    for (int e = 0; e < LLR_SKID_DEPTH; e++) begin
+      llr_skid_head = llr_skid_head | (llr_skid_entry[e] & {DEC_LLR_W{llr_skid_read[e]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (port_reset) begin
+    if (south_port_reset) begin
       dec_llr_valid <= 1'b0;
     end else begin
-      dec_llr_valid <= ~llr_output_free | (llr_skid_count != '0) | south_llr_valid;
+      dec_llr_valid <= ~llr_output_free | llr_skid_filled | south_llr_valid;
     end
   end
 
   rrc_clock_gate u_dec_llr_gate (
     .clk(clk),
-    .en(llr_output_load | core_reset),
+    .en(llr_output_load | south_reset),
     .scan_en(scan_en),
     .gclk(llr_output_clock)
   );
 
   always_ff @(posedge llr_output_clock) begin
-    dec_llr_data <= (llr_skid_count != '0) ? llr_skid_entry[llr_skid_read] : south_llr_data;
+    dec_llr_data <= llr_skid_filled ? llr_skid_head : south_llr_data;
   end
 
   // prior stage and reorder, north
@@ -447,7 +495,7 @@ module rrc_spine
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (north_reset) begin
       north_prior_valid <= 1'b0;
     end else begin
       north_prior_valid <= side_prior_valid[0];
@@ -456,7 +504,7 @@ module rrc_spine
 
   rrc_clock_gate u_north_prior_gate (
     .clk(clk),
-    .en(side_prior_valid[0] | core_reset),
+    .en(side_prior_valid[0] | north_reset),
     .scan_en(scan_en),
     .gclk(north_prior_clock)
   );
@@ -471,30 +519,44 @@ module rrc_spine
   logic prior_skid_pop;
   logic prior_output_load;
   logic prior_output_clock;
-  logic [POINTER_W-1:0] prior_skid_write;
-  logic [POINTER_W-1:0] prior_skid_read;
+  logic prior_skid_filled;
+  logic prior_skid_single;
+  logic [PRIOR_SKID_DEPTH-1:0] prior_skid_write;
+  logic [PRIOR_SKID_DEPTH-1:0] prior_skid_read;
   logic [POINTER_W-1:0] prior_skid_count;
+  logic [POINTER_W-1:0] prior_skid_count_up;
+  logic [POINTER_W-1:0] prior_skid_count_down;
   logic [DET_W-1:0] prior_skid_entry [PRIOR_SKID_DEPTH];
+  logic [DET_W-1:0] prior_skid_head;
 
   assign prior_output_free = ~det_prior_valid | det_prior_ready;
-  assign prior_skid_pop = prior_output_free & (prior_skid_count != '0);
-  assign prior_skid_push = north_prior_valid & ~(prior_output_free & (prior_skid_count == '0));
-  assign prior_output_load = prior_output_free & ((prior_skid_count != '0) | north_prior_valid);
+  assign prior_skid_count_up = prior_skid_count + 1'b1;
+  assign prior_skid_count_down = prior_skid_count - 1'b1;
+  assign prior_skid_single = prior_skid_count == POINTER_W'(1);
+  assign prior_skid_pop = prior_output_free & prior_skid_filled;
+  assign prior_skid_push = north_prior_valid & ~(prior_output_free & ~prior_skid_filled);
+  assign prior_output_load = prior_output_free & (prior_skid_filled | north_prior_valid);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      prior_skid_write <= '0;
-      prior_skid_read <= '0;
+    if (north_reset) begin
+      prior_skid_write <= PRIOR_SKID_DEPTH'(1);
+      prior_skid_read <= PRIOR_SKID_DEPTH'(1);
       prior_skid_count <= '0;
+      prior_skid_filled <= 1'b0;
       prior_taken <= 1'b0;
     end else begin
       if (prior_skid_push) begin
-        prior_skid_write <= (prior_skid_write == POINTER_W'(PRIOR_SKID_DEPTH - 1)) ? '0 : prior_skid_write + 1'b1;
+        prior_skid_write <= {prior_skid_write[PRIOR_SKID_DEPTH-2:0], prior_skid_write[PRIOR_SKID_DEPTH-1]};
       end
       if (prior_skid_pop) begin
-        prior_skid_read <= (prior_skid_read == POINTER_W'(PRIOR_SKID_DEPTH - 1)) ? '0 : prior_skid_read + 1'b1;
+        prior_skid_read <= {prior_skid_read[PRIOR_SKID_DEPTH-2:0], prior_skid_read[PRIOR_SKID_DEPTH-1]};
       end
-      prior_skid_count <= prior_skid_count + POINTER_W'(prior_skid_push) - POINTER_W'(prior_skid_pop);
+      if (prior_skid_push && !prior_skid_pop) begin
+        prior_skid_count <= prior_skid_count_up;
+      end else if (prior_skid_pop && !prior_skid_push) begin
+        prior_skid_count <= prior_skid_count_down;
+      end
+      prior_skid_filled <= prior_skid_push | (prior_skid_filled & ~(prior_skid_pop & prior_skid_single));
       prior_taken <= det_prior_valid & det_prior_ready;
     end
   end
@@ -505,7 +567,7 @@ module rrc_spine
 
     rrc_clock_gate u_gate (
       .clk(clk),
-      .en((prior_skid_push & (prior_skid_write == POINTER_W'(e))) | core_reset),
+      .en((prior_skid_push & prior_skid_write[e]) | north_reset),
       .scan_en(scan_en),
       .gclk(entry_clock)
     );
@@ -517,23 +579,30 @@ module rrc_spine
     assign prior_skid_entry[e] = entry_data;
   end
 
+  always_comb begin
+    prior_skid_head = '0;
+    for (int e = 0; e < PRIOR_SKID_DEPTH; e++) begin
+      prior_skid_head = prior_skid_head | (prior_skid_entry[e] & {DET_W{prior_skid_read[e]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (port_reset) begin
+    if (north_port_reset) begin
       det_prior_valid <= 1'b0;
     end else begin
-      det_prior_valid <= ~prior_output_free | (prior_skid_count != '0) | north_prior_valid;
+      det_prior_valid <= ~prior_output_free | prior_skid_filled | north_prior_valid;
     end
   end
 
   rrc_clock_gate u_det_prior_gate (
     .clk(clk),
-    .en(prior_output_load | core_reset),
+    .en(prior_output_load | north_reset),
     .scan_en(scan_en),
     .gclk(prior_output_clock)
   );
 
   always_ff @(posedge prior_output_clock) begin
-    det_prior_data <= (prior_skid_count != '0) ? prior_skid_entry[prior_skid_read] : north_prior_data;
+    det_prior_data <= prior_skid_filled ? prior_skid_head : north_prior_data;
   end
 
   // fixed combine latency
@@ -548,7 +617,7 @@ module rrc_spine
   logic [ARRIVAL_DELAY-1:0] combine_expected;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (south_reset) begin
       combine_expected <= '0;
     end else begin
       combine_expected <= {combine_expected[ARRIVAL_DELAY-2:0], slice_seq_valid[0] & ~slice_seq_ext[0]};
@@ -557,12 +626,12 @@ module rrc_spine
 
   assert property (@(posedge clk) COMBINE_LATENCY <= COMBINE_LATENCY_LIMIT);
 
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) south_llr_valid == combine_expected[ARRIVAL_DELAY-1]);
+  assert property (@(posedge clk) disable iff (south_reset !== 1'b0) south_llr_valid == combine_expected[ARRIVAL_DELAY-1]);
 
   for (genvar s = 0; s < SLICES; s++) begin : g_latency_check
-    assert property (@(posedge clk) disable iff (core_reset !== 1'b0) slice_seq_valid[s] == slice_seq_valid[0]);
-    assert property (@(posedge clk) disable iff (core_reset !== 1'b0) side_llr_valid[s] == combine_expected[ARRIVAL_DELAY-2]);
-    assert property (@(posedge clk) disable iff (core_reset !== 1'b0) side_prior_valid[s] == side_prior_valid[0]);
+    assert property (@(posedge clk) disable iff (south_reset !== 1'b0) slice_seq_valid[s] == slice_seq_valid[0]);
+    assert property (@(posedge clk) disable iff (south_reset !== 1'b0) side_llr_valid[s] == combine_expected[ARRIVAL_DELAY-2]);
+    assert property (@(posedge clk) disable iff (south_reset !== 1'b0) side_prior_valid[s] == side_prior_valid[0]);
   end
 
 endmodule

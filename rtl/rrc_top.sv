@@ -254,7 +254,6 @@ module rrc_top
     .clk(clk),
     .scan_en(scan_en),
     .core_reset_sync(core_reset_sync),
-    .core_reset(core_reset),
     .det_llr_valid(det_llr_valid),
     .det_llr_ready(det_llr_ready),
     .det_llr_data(det_llr_data),
