@@ -2,8 +2,7 @@ module rrc_registers
   import rrc_pkg::*;
 (
   input  logic cfg_clk,
-  input  logic config_reset_sync,
-  output logic config_reset,
+  input  logic config_reset,
 
   input  logic axi_awvalid,
   output logic axi_awready,
@@ -63,16 +62,20 @@ module rrc_registers
   localparam logic [9:0] WORD_COUNT1 = REG_COUNT1[11:2];
   localparam logic [9:0] WORD_COUNT2 = REG_COUNT2[11:2];
 
-  // reset
-  logic port_reset;
+  // handshake outputs
+  // The synchronized reset gates the ready and valid outputs, so that they are low in every cycle of the
+  // reset and the readies are back in the first cycle after it.
+  logic awready_q;
+  logic wready_q;
+  logic bvalid_q;
+  logic arready_q;
+  logic rvalid_q;
 
-  always_ff @(posedge cfg_clk) begin
-    config_reset <= config_reset_sync;
-  end
-
-  // The ready and valid outputs fall at the edge where the synchronizer output rises, one cycle before
-  // the logic behind them is reset, so that no transfer is taken by logic in reset.
-  assign port_reset = config_reset_sync | config_reset;
+  assign axi_awready = awready_q & ~config_reset;
+  assign axi_wready = wready_q & ~config_reset;
+  assign axi_bvalid = bvalid_q & ~config_reset;
+  assign axi_arready = arready_q & ~config_reset;
+  assign axi_rvalid = rvalid_q & ~config_reset;
 
   // write address and data
   logic write_address_held;
@@ -113,14 +116,14 @@ module rrc_registers
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (port_reset) begin
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_bvalid <= 1'b0;
+    if (config_reset) begin
+      awready_q <= 1'b1;
+      wready_q <= 1'b1;
+      bvalid_q <= 1'b0;
     end else begin
-      axi_awready <= ~write_address_held_next & ~write_response_next;
-      axi_wready <= ~write_data_held_next & ~write_response_next;
-      axi_bvalid <= write_response_next;
+      awready_q <= ~write_address_held_next & ~write_response_next;
+      wready_q <= ~write_data_held_next & ~write_response_next;
+      bvalid_q <= write_response_next;
     end
   end
 
@@ -231,12 +234,12 @@ module rrc_registers
   assign read_response_next = read_taken | (axi_rvalid & ~axi_rready);
 
   always_ff @(posedge cfg_clk) begin
-    if (port_reset) begin
-      axi_arready <= 1'b0;
-      axi_rvalid <= 1'b0;
+    if (config_reset) begin
+      arready_q <= 1'b1;
+      rvalid_q <= 1'b0;
     end else begin
-      axi_arready <= ~read_response_next;
-      axi_rvalid <= read_response_next;
+      arready_q <= ~read_response_next;
+      rvalid_q <= read_response_next;
     end
   end
 

@@ -5,8 +5,7 @@ module rrc_sequencer
   parameter int PRIOR_BUFFER_DEPTH = 11
 ) (
   input  logic clk,
-  input  logic core_reset_sync,
-  output logic core_reset,
+  input  logic core_reset,
   input  logic config_reset,
 
   input  logic command_request,
@@ -44,7 +43,6 @@ module rrc_sequencer
   output logic [1:0] cap_phase,
   output logic pri_req,
   output logic pri_zero,
-  output logic app_start,
   output logic count_load,
   input  logic prior_taken,
   input  logic llr_taken,
@@ -71,17 +69,6 @@ module rrc_sequencer
     STATE_UPDATE,
     STATE_FINISH
   } state_t;
-
-  // reset
-  logic port_reset;
-
-  always_ff @(posedge clk) begin
-    core_reset <= core_reset_sync;
-  end
-
-  // The handshake outputs fall at the edge where the synchronizer output rises, one cycle before the
-  // logic behind them is reset.
-  assign port_reset = core_reset_sync | core_reset;
 
   // command crossing
   state_t state;
@@ -320,15 +307,19 @@ module rrc_sequencer
   assign finish = state == STATE_FINISH;
 
   // detector handshake
-  // Beats taken so far are the capture position plus the one in cap_valid.
+  // Beats taken so far are the capture position plus the one in cap_valid. The synchronized reset gates
+  // the ready output, so that it is low in every cycle of the reset.
+  logic det_llr_ready_q;
+
   assign capture_all_taken = capture_done | (capture_last & cap_valid);
   assign capture_one_left = (capture_last & ~cap_valid) | (capture_second_last & cap_valid);
+  assign det_llr_ready = det_llr_ready_q & ~core_reset;
 
   always_ff @(posedge clk) begin
-    if (port_reset) begin
-      det_llr_ready <= 1'b0;
+    if (core_reset) begin
+      det_llr_ready_q <= 1'b0;
     end else begin
-      det_llr_ready <= (state == STATE_CAPTURE) & ~capture_all_taken & ~(capture_one_left & det_fire);
+      det_llr_ready_q <= (state == STATE_CAPTURE) & ~capture_all_taken & ~(capture_one_left & det_fire);
     end
   end
 
@@ -342,7 +333,6 @@ module rrc_sequencer
       pri_req <= 1'b0;
       slot_clear <= 1'b0;
       update_start <= 1'b0;
-      app_start <= 1'b0;
       count_load <= 1'b0;
     end else begin
       seq_valid <= combine_issue | extrinsic_issue;
@@ -352,7 +342,6 @@ module rrc_sequencer
       pri_req <= prior_issue;
       slot_clear <= start & (command_op == OP_CAPTURE);
       update_start <= start & (command_op == OP_UPDATE);
-      app_start <= start & (command_op == OP_EXTRINSIC);
       count_load <= (state == STATE_EXTRINSIC) & (next_state == STATE_COLLECT);
     end
   end

@@ -6,7 +6,7 @@ module rrc_spine
 ) (
   input  logic clk,
   input  logic scan_en,
-  input  logic core_reset_sync,
+  input  logic core_reset,
 
   input  logic det_llr_valid,
   input  logic det_llr_ready,
@@ -33,7 +33,6 @@ module rrc_spine
   input  logic [1:0] cap_phase,
   input  logic pri_req,
   input  logic pri_zero,
-  input  logic app_start,
   input  logic count_load,
   output logic prior_taken,
   output logic llr_taken,
@@ -73,23 +72,16 @@ module rrc_spine
   localparam int PRIOR_SKID_DEPTH = PRIOR_BUFFER_DEPTH - 1;
   localparam int POINTER_W = 4;
 
-  // resets
-  // Each end of the spine, and the registers beside each slice, take their own copy of the core reset,
-  // equal to the sequencer's, so that no one register drives the reset across the die.
-  logic north_reset;
-  logic south_reset;
-  logic north_port_reset;
-  logic south_port_reset;
+  // handshake outputs
+  // The synchronized reset gates the ready and valid outputs, so that they are low in every cycle of the
+  // reset.
+  logic dec_app_ready_q;
+  logic dec_llr_valid_q;
+  logic det_prior_valid_q;
 
-  always_ff @(posedge clk) begin
-    north_reset <= core_reset_sync;
-    south_reset <= core_reset_sync;
-  end
-
-  // The handshake outputs fall at the edge where the synchronizer output rises, one cycle before the
-  // logic behind them is reset.
-  assign north_port_reset = core_reset_sync | north_reset;
-  assign south_port_reset = core_reset_sync | south_reset;
+  assign dec_app_ready = dec_app_ready_q & ~core_reset;
+  assign dec_llr_valid = dec_llr_valid_q & ~core_reset;
+  assign det_prior_valid = det_prior_valid_q & ~core_reset;
 
   // detector input stage, north
   logic det_fire;
@@ -100,7 +92,7 @@ module rrc_spine
 
   rrc_clock_gate u_north_llr_gate (
     .clk(clk),
-    .en(det_fire | north_reset),
+    .en(det_fire | core_reset),
     .scan_en(scan_en),
     .gclk(north_llr_clock)
   );
@@ -110,8 +102,9 @@ module rrc_spine
   end
 
   // a-posteriori input buffer, south
-  // The count and the beats still expected move with the registered beat (app_added), so that
-  // dec_app_valid meets only the ready logic and the entry enables before its first register.
+  // An extrinsic pass opens with seq_clear. The count and the beats still expected move with the
+  // registered beat (app_added), so that dec_app_valid meets only the ready logic and the entry enables
+  // before its first register.
   logic app_fire;
   logic app_pop;
   logic [1:0] app_write;
@@ -128,12 +121,12 @@ module rrc_spine
   assign app_fire = dec_app_valid & dec_app_ready;
   assign app_pop = seq_valid & seq_ext;
   assign app_count_next = app_count + 3'(app_added) - 3'(app_pop);
-  assign app_remaining_next = app_start ? WORD_ADDR_W'(DECODER_BEATS) : app_remaining - WORD_ADDR_W'(app_added);
+  assign app_remaining_next = seq_clear ? WORD_ADDR_W'(DECODER_BEATS) : app_remaining - WORD_ADDR_W'(app_added);
   assign app_full_next = (app_count_next == 3'(APP_DEPTH)) | ((app_count_next == 3'(APP_DEPTH - 1)) & app_fire);
   assign app_done_next = (app_remaining_next == '0) | ((app_remaining_next == WORD_ADDR_W'(1)) & app_fire);
 
   always_ff @(posedge clk) begin
-    if (south_reset) begin
+    if (core_reset) begin
       app_write <= '0;
       app_read <= '0;
       app_count <= '0;
@@ -153,10 +146,10 @@ module rrc_spine
   end
 
   always_ff @(posedge clk) begin
-    if (south_port_reset) begin
-      dec_app_ready <= 1'b0;
+    if (core_reset) begin
+      dec_app_ready_q <= 1'b0;
     end else begin
-      dec_app_ready <= ~app_full_next & ~app_done_next;
+      dec_app_ready_q <= ~app_full_next & ~app_done_next;
     end
   end
 
@@ -166,7 +159,7 @@ module rrc_spine
 
     rrc_clock_gate u_gate (
       .clk(clk),
-      .en((app_fire & (app_write == 2'(e))) | south_reset),
+      .en((app_fire & (app_write == 2'(e))) | core_reset),
       .scan_en(scan_en),
       .gclk(entry_clock)
     );
@@ -187,7 +180,6 @@ module rrc_spine
   logic [SLICES-1:0][GROUP_W-1:0] side_prior_data;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic side_reset;
     logic rst_n_sent;
     logic slice_in_reset;
     logic output_reset;
@@ -220,16 +212,12 @@ module rrc_spine
 
     // requests
     always_ff @(posedge clk) begin
-      side_reset <= core_reset_sync;
-    end
-
-    always_ff @(posedge clk) begin
-      rst_n_sent <= ~side_reset;
+      rst_n_sent <= ~core_reset;
       slice_in_reset <= ~rst_n_sent;
     end
 
     always_ff @(posedge clk) begin
-      if (side_reset) begin
+      if (core_reset) begin
         seq_valid_sent <= 1'b0;
         seq_clear_sent <= 1'b0;
         cap_valid_sent <= 1'b0;
@@ -263,7 +251,7 @@ module rrc_spine
 
     rrc_clock_gate u_app_gate (
       .clk(clk),
-      .en(app_pop | side_reset),
+      .en(app_pop | core_reset),
       .scan_en(scan_en),
       .gclk(app_clock)
     );
@@ -274,7 +262,7 @@ module rrc_spine
 
     rrc_clock_gate u_cap_gate (
       .clk(clk),
-      .en(cap_valid | side_reset),
+      .en(cap_valid | core_reset),
       .scan_en(scan_en),
       .gclk(cap_clock)
     );
@@ -286,7 +274,7 @@ module rrc_spine
     // results
     // The slice clears its pipeline two edges after its rst_n falls. Its outputs are ignored until then,
     // so that a short reset passes on no beat of a dropped request.
-    assign output_reset = side_reset | ~rst_n_sent | slice_in_reset;
+    assign output_reset = core_reset | ~rst_n_sent | slice_in_reset;
 
     always_ff @(posedge clk) begin
       if (output_reset) begin
@@ -300,7 +288,7 @@ module rrc_spine
 
     rrc_clock_gate u_llr_gate (
       .clk(clk),
-      .en(slice_cmb_valid[s] | side_reset),
+      .en(slice_cmb_valid[s] | core_reset),
       .scan_en(scan_en),
       .gclk(llr_clock)
     );
@@ -311,7 +299,7 @@ module rrc_spine
 
     rrc_clock_gate u_prior_gate (
       .clk(clk),
-      .en(slice_pri_valid[s] | side_reset),
+      .en(slice_pri_valid[s] | core_reset),
       .scan_en(scan_en),
       .gclk(prior_clock)
     );
@@ -322,7 +310,7 @@ module rrc_spine
 
     rrc_clock_gate u_count_gate (
       .clk(clk),
-      .en(count_load | side_reset),
+      .en(count_load | core_reset),
       .scan_en(scan_en),
       .gclk(count_clock)
     );
@@ -372,7 +360,7 @@ module rrc_spine
   end
 
   always_ff @(posedge clk) begin
-    if (south_reset) begin
+    if (core_reset) begin
       south_llr_valid <= 1'b0;
     end else begin
       south_llr_valid <= side_llr_valid[0];
@@ -381,7 +369,7 @@ module rrc_spine
 
   rrc_clock_gate u_south_llr_gate (
     .clk(clk),
-    .en(side_llr_valid[0] | south_reset),
+    .en(side_llr_valid[0] | core_reset),
     .scan_en(scan_en),
     .gclk(south_llr_clock)
   );
@@ -417,7 +405,7 @@ module rrc_spine
   assign llr_output_load = llr_output_free & (llr_skid_filled | south_llr_valid);
 
   always_ff @(posedge clk) begin
-    if (south_reset) begin
+    if (core_reset) begin
       llr_skid_write <= LLR_SKID_DEPTH'(1);
       llr_skid_read <= LLR_SKID_DEPTH'(1);
       llr_skid_count <= '0;
@@ -446,7 +434,7 @@ module rrc_spine
 
     rrc_clock_gate u_gate (
       .clk(clk),
-      .en((llr_skid_push & llr_skid_write[e]) | south_reset),
+      .en((llr_skid_push & llr_skid_write[e]) | core_reset),
       .scan_en(scan_en),
       .gclk(entry_clock)
     );
@@ -466,16 +454,16 @@ module rrc_spine
   end
 
   always_ff @(posedge clk) begin
-    if (south_port_reset) begin
-      dec_llr_valid <= 1'b0;
+    if (core_reset) begin
+      dec_llr_valid_q <= 1'b0;
     end else begin
-      dec_llr_valid <= ~llr_output_free | llr_skid_filled | south_llr_valid;
+      dec_llr_valid_q <= ~llr_output_free | llr_skid_filled | south_llr_valid;
     end
   end
 
   rrc_clock_gate u_dec_llr_gate (
     .clk(clk),
-    .en(llr_output_load | south_reset),
+    .en(llr_output_load | core_reset),
     .scan_en(scan_en),
     .gclk(llr_output_clock)
   );
@@ -495,7 +483,7 @@ module rrc_spine
   end
 
   always_ff @(posedge clk) begin
-    if (north_reset) begin
+    if (core_reset) begin
       north_prior_valid <= 1'b0;
     end else begin
       north_prior_valid <= side_prior_valid[0];
@@ -504,7 +492,7 @@ module rrc_spine
 
   rrc_clock_gate u_north_prior_gate (
     .clk(clk),
-    .en(side_prior_valid[0] | north_reset),
+    .en(side_prior_valid[0] | core_reset),
     .scan_en(scan_en),
     .gclk(north_prior_clock)
   );
@@ -538,7 +526,7 @@ module rrc_spine
   assign prior_output_load = prior_output_free & (prior_skid_filled | north_prior_valid);
 
   always_ff @(posedge clk) begin
-    if (north_reset) begin
+    if (core_reset) begin
       prior_skid_write <= PRIOR_SKID_DEPTH'(1);
       prior_skid_read <= PRIOR_SKID_DEPTH'(1);
       prior_skid_count <= '0;
@@ -567,7 +555,7 @@ module rrc_spine
 
     rrc_clock_gate u_gate (
       .clk(clk),
-      .en((prior_skid_push & prior_skid_write[e]) | north_reset),
+      .en((prior_skid_push & prior_skid_write[e]) | core_reset),
       .scan_en(scan_en),
       .gclk(entry_clock)
     );
@@ -587,16 +575,16 @@ module rrc_spine
   end
 
   always_ff @(posedge clk) begin
-    if (north_port_reset) begin
-      det_prior_valid <= 1'b0;
+    if (core_reset) begin
+      det_prior_valid_q <= 1'b0;
     end else begin
-      det_prior_valid <= ~prior_output_free | prior_skid_filled | north_prior_valid;
+      det_prior_valid_q <= ~prior_output_free | prior_skid_filled | north_prior_valid;
     end
   end
 
   rrc_clock_gate u_det_prior_gate (
     .clk(clk),
-    .en(prior_output_load | north_reset),
+    .en(prior_output_load | core_reset),
     .scan_en(scan_en),
     .gclk(prior_output_clock)
   );
@@ -617,7 +605,7 @@ module rrc_spine
   logic [ARRIVAL_DELAY-1:0] combine_expected;
 
   always_ff @(posedge clk) begin
-    if (south_reset) begin
+    if (core_reset) begin
       combine_expected <= '0;
     end else begin
       combine_expected <= {combine_expected[ARRIVAL_DELAY-2:0], slice_seq_valid[0] & ~slice_seq_ext[0]};
@@ -626,12 +614,12 @@ module rrc_spine
 
   assert property (@(posedge clk) COMBINE_LATENCY <= COMBINE_LATENCY_LIMIT);
 
-  assert property (@(posedge clk) disable iff (south_reset !== 1'b0) south_llr_valid == combine_expected[ARRIVAL_DELAY-1]);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) south_llr_valid == combine_expected[ARRIVAL_DELAY-1]);
 
   for (genvar s = 0; s < SLICES; s++) begin : g_latency_check
-    assert property (@(posedge clk) disable iff (south_reset !== 1'b0) slice_seq_valid[s] == slice_seq_valid[0]);
-    assert property (@(posedge clk) disable iff (south_reset !== 1'b0) side_llr_valid[s] == combine_expected[ARRIVAL_DELAY-2]);
-    assert property (@(posedge clk) disable iff (south_reset !== 1'b0) side_prior_valid[s] == side_prior_valid[0]);
+    assert property (@(posedge clk) disable iff (core_reset !== 1'b0) slice_seq_valid[s] == slice_seq_valid[0]);
+    assert property (@(posedge clk) disable iff (core_reset !== 1'b0) side_llr_valid[s] == combine_expected[ARRIVAL_DELAY-2]);
+    assert property (@(posedge clk) disable iff (core_reset !== 1'b0) side_prior_valid[s] == side_prior_valid[0]);
   end
 
 endmodule

@@ -53,21 +53,19 @@ module rrc_top
   localparam int PRIOR_BUFFER_DEPTH = SLICE_PRI_LATENCY + 6;
 
   // resets
-  logic core_reset_sync;
-  logic config_reset_sync;
   logic core_reset;
   logic config_reset;
 
   rrc_reset_sync u_core_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .reset(core_reset_sync)
+    .reset(core_reset)
   );
 
   rrc_reset_sync u_config_reset_sync (
     .clk(cfg_clk),
     .rst_n(cfg_rst_n),
-    .reset(config_reset_sync)
+    .reset(config_reset)
   );
 
   // register file
@@ -88,7 +86,6 @@ module rrc_top
 
   rrc_registers u_registers (
     .cfg_clk(cfg_clk),
-    .config_reset_sync(config_reset_sync),
     .config_reset(config_reset),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
@@ -145,7 +142,6 @@ module rrc_top
   logic [1:0] cap_phase;
   logic pri_req;
   logic pri_zero;
-  logic app_start;
   logic count_load;
   logic prior_taken;
   logic llr_taken;
@@ -156,7 +152,6 @@ module rrc_top
     .PRIOR_BUFFER_DEPTH(PRIOR_BUFFER_DEPTH)
   ) u_sequencer (
     .clk(clk),
-    .core_reset_sync(core_reset_sync),
     .core_reset(core_reset),
     .config_reset(config_reset),
     .command_request(command_request),
@@ -191,7 +186,6 @@ module rrc_top
     .cap_phase(cap_phase),
     .pri_req(pri_req),
     .pri_zero(pri_zero),
-    .app_start(app_start),
     .count_load(count_load),
     .prior_taken(prior_taken),
     .llr_taken(llr_taken),
@@ -253,7 +247,7 @@ module rrc_top
   ) u_spine (
     .clk(clk),
     .scan_en(scan_en),
-    .core_reset_sync(core_reset_sync),
+    .core_reset(core_reset),
     .det_llr_valid(det_llr_valid),
     .det_llr_ready(det_llr_ready),
     .det_llr_data(det_llr_data),
@@ -277,7 +271,6 @@ module rrc_top
     .cap_phase(cap_phase),
     .pri_req(pri_req),
     .pri_zero(pri_zero),
-    .app_start(app_start),
     .count_load(count_load),
     .prior_taken(prior_taken),
     .llr_taken(llr_taken),
