@@ -17,8 +17,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The units stay modules, built in place, so that cells count by unit and paths
-# name the unit they cross.
+# The units are built in place as modules and written flat, so that every cell
+# carries the path of its unit, and the names match the stages that guide the
+# equivalence check.
 set_keep_hierarchy -in_place rrc_spine rrc_sequencer rrc_weight_update rrc_registers
 
 read_rtl -top rrc_top -blackbox rrc_slice {*}$::env(SYNTH_FILES)
@@ -29,7 +30,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
-write_netlist $out/rrc_top.v
+write_netlist -flat -paths $out/rrc_top.v
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
 report_estimate > $out/estimate.txt
