@@ -132,6 +132,7 @@ module rrc_registers
   logic [1:0] new_slot;
   logic [SLOTS:0] slot_valid_padded;
   logic command_busy;
+  logic status_busy;
   logic slot_named;
   logic command_refused;
   logic command_accept;
@@ -140,6 +141,9 @@ module rrc_registers
   assign new_slot = write_data[5:4];
   assign slot_valid_padded = {1'b0, slot_valid};
   assign command_busy = command_request ^ command_acknowledge;
+
+  // The core reloads its acknowledge one clock edge into a core reset, so busy is masked for that cycle.
+  assign status_busy = command_busy & ~core_reset;
   assign slot_named = (new_op == OP_CAPTURE) | (new_op == OP_WRITE_WEIGHT);
 
   assign command_refused = command_busy
@@ -256,7 +260,7 @@ module rrc_registers
         read_value[13:8] = command_weight;
       end
       WORD_STATUS: begin
-        read_value[0] = command_busy;
+        read_value[0] = status_busy;
         read_value[1] = core_reset;
         read_value[4:2] = slot_valid;
         read_value[5] = prior_valid;
