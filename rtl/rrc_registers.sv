@@ -6,6 +6,7 @@ module rrc_registers
 
   input  logic axi_awvalid,
   output logic axi_awready,
+  // Address bits 1 and 0 are ignored.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] axi_awaddr,
   /* verilator lint_on UNUSEDSIGNAL */
