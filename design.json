@@ -20,16 +20,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "cfg_clk", "period_ns": 1.778, "target_ns": 1.778}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rrc_tb",
-    "files": ["tb/rrc_tb.sv"],
+    "files": [
+      "tb/rrc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=retry",
@@ -47,9 +69,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rrc_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64",
+    "rrc_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rrc_top/config.mk", "sdc": ["constraints/rrc_top.func.sdc"]},
-  "goal": {"figure": "combine_lane_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rrc_top/config.mk",
+    "sdc": [
+      "constraints/rrc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "combine_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
