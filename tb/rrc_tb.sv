@@ -1421,6 +1421,8 @@ module rrc_tb;
     bit completed;
     int beat;
     int resets;
+    int offset;
+    logic [31:0] command;
     new_codeword();
     set_flow(DET_FLOW, FLOW_RANDOM, 80);
     set_flow(PRIOR_FLOW, FLOW_RANDOM, 80);
@@ -1470,26 +1472,28 @@ module rrc_tb;
     wait_core_reset_end();
     extrinsic(1);
 
-    // the reset meets the update at a different cycle each time
-    for (int trial = 0; trial < 5; trial++) begin
-      $display("core reset: around an update, %0d cycles after its write starts", 2 * trial);
-      if (trial < 2) begin
+    // the reset meets the command at a different cycle each time, and last long after a weight write
+    for (int trial = 0; trial < 9; trial++) begin
+      offset = trial < 8 ? trial : 40;
+      if (trial < 2 || trial == 8) begin
         capture(0, 1);
         extrinsic(1);
       end
+      command = trial == 8 ? {18'd0, 6'd50, 4'd0, 4'(OP_WRITE_WEIGHT)} : {29'd0, OP_UPDATE};
+      $display("core reset: %0d cycles after command %h is written", offset, command);
       write_register(REG_UPDATE, {18'd0, 6'(trial), 8'd40}, OKAY);
       resets = core_resets;
       fork
         begin
-          wait_cycles(2 * trial);
+          wait_cycles(offset);
           pulse_core_reset(16);
         end
       join_none
-      issue({29'd0, OP_UPDATE}, accepted, EXPECT_EITHER);
+      issue(command, accepted, EXPECT_EITHER);
       if (accepted && running_op != 0) finish(completed, 1'b0);
       while (core_resets == resets) @(negedge clk);
       wait_core_reset_end();
-      check_registers("after a core reset around an update");
+      check_registers("after a core reset around a short command");
     end
     all_flows(FLOW_STEADY);
   endtask
