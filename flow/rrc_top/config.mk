@@ -25,11 +25,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rrc_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rrc_slice_fast.lib
 
 # floorplan
-# The die follows from the slice outline and these sizes (runs/top_place_01.rst).
-export SPINE_WIDTH = 25.92
-export SLICE_CHANNEL = 10.80
-export NORTH_STRIP = 10.80
-export SOUTH_STRIP = 21.60
+# The die follows from the slice outline and these sizes, which are derived in
+# runs/top_place_01.rst. The south strip and the channel put both slice rows on
+# the 8.64 um grid of rows and M6 tracks.
+export SPINE_WIDTH = 21.60
+export SLICE_CHANNEL = 6.48
+export NORTH_STRIP = 6.48
+export SOUTH_STRIP = 23.76
 export CORE_MARGIN_X = 1.728
 export CORE_MARGIN_Y = 2.16
 OUTLINE = python3 $(FLOW_DIR)/outline.py $(SLICE_VIEWS)/rrc_slice.lef --spine $(SPINE_WIDTH) --channel $(SLICE_CHANNEL) \

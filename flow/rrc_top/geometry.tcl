@@ -39,5 +39,6 @@ namespace eval rrc_top {
   variable channel_top $upper_y
   variable channel_centre [expr {($channel_bottom + $channel_top) / 2}]
   variable south_top $lower_y
+  variable south_centre [expr {([$core yMin] + $south_top) / 2}]
   variable north_bottom [expr {$upper_y + $slice_height}]
 }

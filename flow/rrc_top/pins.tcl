@@ -1,9 +1,9 @@
 # top pins
 # Detector ports sit on the north edge and decoder ports on the south edge, both
 # centred on the spine, inputs west of it and outputs east. The AXI4-Lite port
-# and cfg_clk enter on the west edge at the left channel, and clk, rst_n and scan
-# on the east edge at the right channel, so that both reach the spine centre
-# along a channel.
+# and cfg_clk enter on the west edge beside the south strip, whose west end holds
+# the register file. clk, rst_n and scan enter on the east edge at the right
+# channel, which leads them to the spine centre.
 source [file join [file dirname [info script]] geometry.tcl]
 
 proc ports {patterns} {
@@ -50,20 +50,20 @@ place_row [ports {dec_app_valid dec_app_ready dec_app_data*}] south $west_of_spi
 place_row [ports {dec_llr_valid dec_llr_ready dec_llr_data*}] south $east_of_spine 1 $pitch M5
 
 # AXI4-Lite and its clock, west
-# The 108 pins alternate between M4 and M6 to fit beside the left channel.
 set axi [concat [ports {cfg_clk cfg_rst_n}] [ports {axi_aw*}] [ports {axi_w*}] [ports {axi_b*}] \
   [ports {axi_ar*}] [ports {axi_r*}]]
-set axi_pitch [expr {$pitch / 2}]
-set axi_start [expr {$rrc_top::channel_centre - ([llength $axi] - 1) * $axi_pitch / 2}]
-place_row $axi west $axi_start 1 $axi_pitch {M4 M6}
+set axi_start [expr {$rrc_top::south_centre - ([llength $axi] - 1) * $pitch / 2}]
+place_row $axi west $axi_start 1 $pitch M4
 
 # clock, reset and scan, east
 # clk takes the middle of the right channel with a free track on either side.
+# The other 44 pins alternate between M4 and M6 to fit beside the channel.
+set half_pitch [expr {$pitch / 2}]
 place_row clk east $rrc_top::channel_centre 1 $pitch M4
 set below [concat rst_n scan_en [ports {scan_in*}]]
 set above [ports {scan_out*}]
-place_row $below east [expr {$rrc_top::channel_centre - 2 * $pitch}] -1 $pitch M4
-place_row $above east [expr {$rrc_top::channel_centre + 2 * $pitch}] 1 $pitch M4
+place_row $below east [expr {$rrc_top::channel_centre - $pitch}] -1 $half_pitch {M4 M6}
+place_row $above east [expr {$rrc_top::channel_centre + $pitch}] 1 $half_pitch {M4 M6}
 
 set placed 0
 foreach bterm [$rrc_top::block getBTerms] {

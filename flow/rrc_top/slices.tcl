@@ -36,3 +36,26 @@ foreach {index x y orientation} $places {
   }
   puts "[$inst getName] at ([rrc_top::microns $x], [rrc_top::microns $y]) $orientation"
 }
+
+# track check
+# The slice's signal pins on M4 and its supply straps on M6 run east to west, so
+# the height of each copy must put them on the top's tracks of their layer.
+set tech [ord::get_db_tech]
+foreach layer {M4 M6} {
+  set grid [$rrc_top::block findTrackGrid [$tech findLayer $layer]]
+  set origin [lindex [$grid getGridY] 0]
+  set pitch [expr {[lindex [$grid getGridY] 1] - $origin}]
+  foreach mterm [$rrc_top::master getMTerms] {
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    if {[[$box getTechLayer] getName] ne $layer} continue
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach index {0 1 2 3} {
+      set y [[[dict get $slices $index] getBBox] yMin]
+      if {($y + $centre - $origin) % $pitch != 0} {
+        utl::error FLW 937 "pin [$mterm getName] of u_slice$index lies off the $layer tracks"
+      }
+    }
+    break
+  }
+}
+puts "slice pins on the M4 and M6 tracks"
