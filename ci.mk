@@ -9,9 +9,9 @@ ci: ci-model ci-function ci-slice ci-top-early
 ci-model:
 	$(PYTHON) model/gen_cases.py --check
 
-# lock, design description, testbench and mutants, on the RTL
+# lock, design description, testbench, coverage and mutants, on the RTL
 ci-function:
-	signoff run signoff/rrc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/function
+	signoff run signoff/rrc_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/function
 
 # the top's constraints on its synthesized netlist
 ci-top-early: $(TOP_BUILD)/synth.v
