@@ -14,6 +14,7 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 set block [ord::get_db_block]
 set die [$block getDieArea]

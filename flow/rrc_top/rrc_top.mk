@@ -43,7 +43,7 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl tools/top.mk
 	$(top-synthesize)
 
 cells-top: $(TOP_BUILD)/synth.v
-	$(PYTHON) flow/rrc_top/unit_cells.py $< | tee $(TOP_BUILD)/synth/units.txt
+	$(PYTHON) flow/rrc_top/unit_cells.py $< $(foreach lef,$(TOP_LAYOUT_LEFS),--lef $(lef)) | tee $(TOP_BUILD)/synth/units.txt
 
 # slice views
 # One timing view per corner, each in a session of its own, from the slice's
@@ -108,7 +108,7 @@ place-top: $(TOP_BUILD)/placed.def
 
 # sign-off's early run, on the placed design
 TOP_SIGNOFF ?= signoff/rrc_top.toml
-early-top: $(TOP_BUILD)/placed.def
+early-top: $(TOP_BUILD)/placed.def views-top
 	signoff run $(TOP_SIGNOFF) --early $< --out $(abspath $(TOP_BUILD))/early \
 	  > $(TOP_BUILD)/early.log 2>&1 || (tail -30 $(TOP_BUILD)/early.log; exit 1)
 	tail -3 $(TOP_BUILD)/early.log
