@@ -34,7 +34,8 @@ TOP_PNR = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 # placed slice database of the slice flow
 SLICE_PLACED ?= $(BUILD_DIR)/rrc_slice/orfs/results/asap7/rrc_slice/base/3_6_place_repair_timing.odb
 
-.PHONY: synth-top cells-top views-top floorplan-top place-top early-top picture-top equivalence-top clean-top
+.PHONY: synth-top cells-top views-top floorplan-top place-top early-top check-floorplan-top picture-top \
+  equivalence-top ci-top clean-top
 
 # synthesis
 synth-top: $(TOP_BUILD)/synth.v
@@ -113,6 +114,11 @@ early-top: $(TOP_BUILD)/placed.def views-top
 	  > $(TOP_BUILD)/early.log 2>&1 || (tail -30 $(TOP_BUILD)/early.log; exit 1)
 	tail -3 $(TOP_BUILD)/early.log
 
+# floorplan and scan targets of the placed design
+check-floorplan-top: $(TOP_BUILD)/placed.def
+	$(PYTHON) flow/rrc_top/check_floorplan.py --def $< --config flow/rrc_top/config.mk \
+	  --lef $(TOP_VIEWS)/rrc_slice.lef --chains $(TOP_BUILD)/scan_chains.json
+
 picture-top: $(TOP_BUILD)/placed.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PNG=$(abspath doc/images/rrc_top_place.png) \
@@ -121,6 +127,9 @@ picture-top: $(TOP_BUILD)/placed.def
 
 equivalence-top: $(TOP_BUILD)/placed.v
 	$(top-equivalence)
+
+# checks of the placed top, as CI runs them
+ci-top: check-floorplan-top early-top equivalence-top
 
 clean-top:
 	rm -rf $(TOP_BUILD)
