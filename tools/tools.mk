@@ -9,7 +9,9 @@ SYNTH_EFFORT ?= high
 SLICE_UNITS = rrc_lane_array rrc_lane rrc_bank_control rrc_capture rrc_disagreement
 
 # synthesis of the slice
-$(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk
+# The stamp holds a hash of the RTL, the constraints and these files, so that
+# synthesis runs again on a change of content, not of dates.
+$(SLICE_BUILD)/synth.v: $(SLICE_STAMPS)/synth
 	rm -rf $(SLICE_BUILD)/synth
 	mkdir -p $(SLICE_BUILD)/synth
 	SYNTH_TOP=rrc_slice SYNTH_OUT=$(abspath $(SLICE_BUILD)/synth) SYNTH_THREADS=$(THREADS) \
