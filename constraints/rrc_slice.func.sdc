@@ -8,9 +8,13 @@ set budget [expr {0.6 * $period}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
-# The clock pin is driven like the data pins, by a buffer whose input edge is
-# the slowest that the top's tree delivers (60 ps).
+# The clock pin needs a driving cell like the data pins, and a driving cell
+# hides any set_input_transition on the same port. The slowest edge that the top
+# delivers (about 60 ps) is therefore made by that buffer, with a 60 ps edge at
+# its input, driving 6 fF of the top's wire (about 35 um) besides the pin. The
+# pin then sees 58 to 60 ps at SS.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y -input_transition_rise 60 -input_transition_fall 60 [get_ports clk]
+set_load 6 [get_ports clk]
 
 # derates
 set_timing_derate -early 0.95
