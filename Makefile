@@ -20,54 +20,98 @@ SLICE_BUILD = $(BUILD_DIR)/rrc_slice
 SLICE_CONFIG = $(abspath flow/rrc_slice/config.mk)
 SLICE_WORK = $(abspath $(SLICE_BUILD))/orfs
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/rrc_slice/base
+SLICE_STAMPS = $(SLICE_BUILD)/stamps
 
-.PHONY: all synth-slice floorplan-slice place-slice ci-slice checks-slice early-slice \
-  check-floorplan-slice picture-slice clean-slice
+# corner views of the slice's cells
+slice_corner_libs = $(foreach group,AO_RVT_$(1)_nldm_211120.lib.gz INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+  OA_RVT_$(1)_nldm_211120.lib.gz SEQ_RVT_$(1)_nldm_220123.lib SIMPLE_RVT_$(1)_nldm_211120.lib.gz,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+slice_corner_slow = SS
+slice_corner_typical = TT
+slice_corner_fast = FF
+
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice handoff-slice \
+  ci-slice checks-slice early-slice check-floorplan-slice clock-latency-slice slvt-slice signoff-slice \
+  picture-slice picture-route-slice clean-slice FORCE
 all: place-slice
+
+# content stamps
+# A stage is redone when the content of its inputs or its settings changes, not
+# their dates, which a checkout changes too. Each stamp holds a hash of both and
+# is written again only when that hash changes.
+content_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 include $(wildcard tools/*.mk)
 -include flow/rrc_top/rrc_top.mk
 
 # slice flow
-# The flow starts from the project's netlist. make -o keeps it from being made
-# again by the flow's own synthesis, so a new netlist, new constraints or new
-# flow scripts clear the earlier results.
+# The flow starts from the project's netlist, and each stage is called by its
+# do- target, which checks no dates. Every stage keeps its database, so a run
+# starts again at the first stage whose stamp or input database changed.
 SLICE_FLOW = cd $(SLICE_WORK) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) \
   WORK_HOME=$(SLICE_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-  SYNTH_NETLIST_FILES=$(abspath $(SLICE_BUILD)/synth.v) \
-  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+  SYNTH_NETLIST_FILES=$(abspath $(SLICE_BUILD)/synth.v)
 SLICE_PNR = $(PNR_EXE) -no_init -threads $(THREADS) -exit
+
+# Each stage's output goes to a log of its own beside the flow's logs, and its
+# tail is shown when the stage fails.
+slice_flow = $(SLICE_FLOW) $(2) > $(SLICE_BUILD)/flow_$(1).log 2>&1 || { tail -30 $(SLICE_BUILD)/flow_$(1).log; exit 1; }
 
 synth-slice: $(SLICE_BUILD)/synth.v
 
-SLICE_HOOKS = $(wildcard flow/rrc_slice/*) flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl
+$(SLICE_STAMPS)/synth: FORCE
+	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(SYNTH_EFFORT))
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_HOOKS)
-	rm -rf $(SLICE_WORK)
+$(SLICE_STAMPS)/floorplan: FORCE
+	$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/config.mk flow/rrc_slice/pins.tcl flow/rrc_slice/macros.tcl \
+	  flow/rrc_slice/tapcell.tcl flow/rrc_slice/pdn.tcl flow/rrc_slice/m6_bands.tcl flow/scripts/dont_use.tcl \
+	  flow/scripts/scan_swap.tcl,$(PLATFORM_DIR))
+
+$(SLICE_STAMPS)/place: FORCE
+	$(call content_stamp,flow/scripts/scan_stitch.tcl flow/scripts/dont_use.tcl,)
+
+$(SLICE_STAMPS)/cts: FORCE
+	$(call content_stamp,flow/rrc_slice/cts.mk flow/rrc_slice/pre_cts.tcl flow/rrc_slice/post_cts.tcl,)
+
+$(SLICE_STAMPS)/route: FORCE
+	$(call content_stamp,flow/rrc_slice/route.mk,)
+
+# The netlist is compared by content too, since synthesis can give the same
+# netlist again.
+$(SLICE_STAMPS)/netlist: $(SLICE_BUILD)/synth.v FORCE
+	$(call content_stamp,$(SLICE_BUILD)/synth.v,)
+
+# floorplan
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_STAMPS)/netlist $(SLICE_STAMPS)/floorplan
 	mkdir -p $(SLICE_RESULTS)
-	cp $(SLICE_BUILD)/synth.v $@
+	cp $(SLICE_BUILD)/synth.v $(SLICE_RESULTS)/1_2_yosys.v
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call slice_flow,floorplan,do-1_synth do-floorplan)
 
-# Each call's output goes to a log beside the flow's own, and its tail is shown
-# when it fails.
-slice_flow = $(SLICE_FLOW) $(1) > $(SLICE_BUILD)/flow.log 2>&1 || { tail -30 $(SLICE_BUILD)/flow.log; exit 1; }
+# placement
+# Global placement ends with the scan chains stitched, and is what CI checks.
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/place
+	$(call slice_flow,place_gp,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-floorplan-slice: $(SLICE_RESULTS)/1_2_yosys.v
-	$(call slice_flow,$(SLICE_RESULTS)/2_floorplan.odb)
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(call slice_flow,place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/1_2_yosys.v
-	$(call slice_flow,$@)
-
-$(SLICE_RESULTS)/3_6_place_repair_timing.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
-	$(call slice_flow,$(SLICE_RESULTS)/3_place.odb)
-	$(call slice_flow,$@)
+# A setup repair on ideal clocks, kept as the placed view. The clock tree starts
+# from the placement before it.
+$(SLICE_RESULTS)/3_6_place_repair_timing.odb: $(SLICE_RESULTS)/3_place.odb
+	$(call slice_flow,place_repair,do-3_6_place_repair_timing)
 
 # placed views for the checks, the picture and sign-off's early run
-$(SLICE_BUILD)/place_gp.def $(SLICE_BUILD)/place_gp.v: $(SLICE_RESULTS)/3_3_place_gp.odb
+$(SLICE_BUILD)/place_gp.def $(SLICE_BUILD)/place_gp.v &: $(SLICE_RESULTS)/3_3_place_gp.odb
 	DESIGN_ODB=$< OUT=$(abspath $(SLICE_BUILD))/place_gp $(SLICE_PNR) flow/scripts/export.tcl \
 	  > $(SLICE_BUILD)/place_gp.export.log 2>&1
 
-$(SLICE_BUILD)/placed.def $(SLICE_BUILD)/placed.v: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+$(SLICE_BUILD)/placed.def $(SLICE_BUILD)/placed.v &: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 	DESIGN_ODB=$< OUT=$(abspath $(SLICE_BUILD))/placed $(SLICE_PNR) flow/scripts/export.tcl \
 	  > $(SLICE_BUILD)/placed.export.log 2>&1
 	cp $(SLICE_RESULTS)/scan_chains.json $(SLICE_BUILD)/scan_chains.json
@@ -78,6 +122,76 @@ place-slice: $(SLICE_BUILD)/placed.def
 	  REPORT=$(abspath $(SLICE_BUILD))/placed.timing.rpt $(SLICE_PNR) flow/scripts/report_timing.tcl \
 	  > $(SLICE_BUILD)/placed.timing.log 2>&1
 	tail -4 $(SLICE_BUILD)/placed.timing.rpt
+
+# clock tree, with setup and hold repair at both corners
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts
+	$(call slice_flow,cts,do-cts)
+	@grep -A1 "^worst slack" $(SLICE_BUILD)/flow_cts.log | tail -4
+
+# global route, with repair on its parasitics
+# The congestion report and the slack decide whether detailed routing is worth
+# its time.
+grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route
+	$(call slice_flow,grt,do-5_1_grt)
+	@grep "GRT-9038\|GRT-0018\|FLW-0009" $(SLICE_BUILD)/flow_grt.log | tail -3
+
+# detailed route and fill cells
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(call slice_flow,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@grep "DRT-0199" $(SLICE_BUILD)/flow_route.log | tail -1
+
+# final database, parasitics and GDS
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
+	$(call slice_flow,final,do-finish do-gds)
+
+# sign-off's views: the final DEF and GDS beside the synthesized netlist
+$(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.spef &: \
+  $(SLICE_RESULTS)/6_final.odb
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_BUILD)/final.def
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/final.v
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/final.gds
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_BUILD)/final.spef
+
+# routed timing, each corner in a session of its own
+slice_routed_report = $(SLICE_BUILD)/routed_$(1).rpt
+route-slice: $(SLICE_BUILD)/final.def
+	$(foreach corner,slow fast,DESIGN_ODB=$(SLICE_RESULTS)/6_final.odb SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  SDC=$(abspath $(SLICE_SDC)) LIBS="$(call slice_corner_libs,$(slice_corner_$(corner)))" CORNER_NAME=$(corner) \
+	  REPORT=$(abspath $(call slice_routed_report,$(corner))) $(SLICE_PNR) flow/rrc_slice/report_routed.tcl \
+	  > $(SLICE_BUILD)/routed_$(corner).log 2>&1 || { tail -20 $(SLICE_BUILD)/routed_$(corner).log; exit 1; }; \
+	  tail -6 $(call slice_routed_report,$(corner));)
+
+# hand-off views
+# One timing view per corner, each written in a session of its own from the
+# constraints without their driving cells, so that no view carries the slow
+# corner's delays or the port's driver. The abstract keeps the M6 bands open.
+SLICE_VIEWS = $(SLICE_BUILD)/views
+SLICE_HANDOFF = $(SLICE_BUILD)/rrc_slice.lef $(foreach corner,slow typical fast,$(SLICE_BUILD)/rrc_slice_$(corner).lib) \
+  $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef $(SLICE_VIEWS)/rrc_slice.sdc
+
+handoff-slice: $(SLICE_HANDOFF)
+
+$(SLICE_STAMPS)/views: FORCE
+	$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/views.tcl,)
+
+$(SLICE_VIEWS)/rrc_slice.sdc: $(SLICE_STAMPS)/views
+	mkdir -p $(SLICE_VIEWS)
+	grep -v set_driving_cell $(SLICE_SDC) > $@
+
+$(SLICE_BUILD)/rrc_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/rrc_slice.sdc
+	DESIGN_ODB=$(SLICE_RESULTS)/6_final.odb SPEF=$(SLICE_RESULTS)/6_final.spef SDC=$(abspath $(SLICE_VIEWS))/rrc_slice.sdc \
+	  LIBS="$(call slice_corner_libs,$(slice_corner_$*))" CORNER_NAME=$* OUT=$(abspath $@) FLOW_SCAN_FREE=1 \
+	  $(SLICE_PNR) flow/rrc_slice/views.tcl > $(SLICE_VIEWS)/$*.log 2>&1 || { tail -20 $(SLICE_VIEWS)/$*.log; exit 1; }
+
+$(SLICE_BUILD)/rrc_slice.lef: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/views
+	mkdir -p $(SLICE_VIEWS)
+	DESIGN_ODB=$(SLICE_RESULTS)/6_final.odb OUT=$(abspath $@) \
+	  $(SLICE_PNR) flow/rrc_slice/abstract.tcl > $(SLICE_VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(SLICE_VIEWS)/abstract.log; exit 1; }
 
 # CI: synthesis and global placement, then the checks of that database
 ci-slice: checks-slice check-floorplan-slice equivalence-slice early-slice
@@ -99,11 +213,38 @@ check-floorplan-slice: $(SLICE_BUILD)/place_gp.def
 	  --config flow/rrc_slice/config.mk --chains $(SLICE_RESULTS)/scan_chains.json \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
+# own checks of the routed slice
+# The clock insertion delay is taken from the slice's clock pin to every
+# register and macro clock pin, at each corner in a session of its own.
+SLICE_LATENCY_LIMIT ?= 350
+SLICE_SLVT_LIMIT ?= 35
+slice_latency_log = $(SLICE_BUILD)/latency_$(1).log
+clock-latency-slice: $(SLICE_BUILD)/final.def
+	$(foreach corner,slow typical fast,DEF=$(abspath $<) LEFS="$(LEFS)" SDC=$(abspath $(SLICE_SDC)) \
+	  LIBS="$(call slice_corner_libs,$(slice_corner_$(corner)))" SPEF=$(abspath $(SLICE_BUILD))/final.spef \
+	  CORNER_NAME=$(corner) LIMIT=$(SLICE_LATENCY_LIMIT) openroad -no_init -exit scripts/check_clock_latency.tcl \
+	  > $(call slice_latency_log,$(corner)) 2>&1; status=$$?; grep "^insertion\|^FAIL" $(call slice_latency_log,$(corner)); \
+	  [ $$status -eq 0 ] || exit 1;)
+
+slvt-slice: $(SLICE_BUILD)/final.def
+	$(PYTHON) scripts/check_vt_share.py --def $(SLICE_BUILD)/final.def --flavour SL --max $(SLICE_SLVT_LIMIT)
+
+# sign-off of the routed slice, every check
+signoff-slice: $(SLICE_BUILD)/final.def
+	signoff run signoff/rrc_slice.toml -j $(THREADS) > $(SLICE_BUILD)/signoff.log 2>&1; \
+	  status=$$?; tail -40 $(SLICE_BUILD)/signoff.log; exit $$status
+
 picture-slice: $(SLICE_BUILD)/placed.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PNG=$(abspath doc/images/rrc_slice_place.png) \
 	  LEFS="$(LEFS)" \
 	  openroad -no_init -exit flow/scripts/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+
+picture-route-slice: $(SLICE_BUILD)/final.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PNG=$(abspath doc/images/rrc_slice_route.png) \
+	  LEFS="$(LEFS)" WIRES=1 \
+	  openroad -no_init -exit flow/scripts/picture.tcl > $(SLICE_BUILD)/picture_route.log 2>&1
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)

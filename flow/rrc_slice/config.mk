@@ -53,3 +53,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
+
+# clock tree, routing and finishing
+# Their settings stand in files of their own, so that a change there redoes only
+# the stages that read them.
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -1,6 +1,6 @@
-# placement picture
+# layout picture
 # Macros and standard cells only: the supply nets and the upper layers would
-# hide the cells.
+# hide the cells. With WIRES set, the signal wires of every layer are drawn too.
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -9,14 +9,15 @@ read_def $::env(DEF)
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 set options {}
-foreach {control value} {
+set controls {
   Nets/Power false
   Nets/Ground false
   Misc/Instances/Names false
-  Layers/M4 false
-  Layers/M5 false
-  Layers/M6 false
-} {
+}
+if {![info exists ::env(WIRES)]} {
+  lappend controls Layers/M4 false Layers/M5 false Layers/M6 false
+}
+foreach {control value} $controls {
   lappend options -display_option [list $control $value]
 }
 save_image -area $area -width 420 {*}$options $::env(PNG)

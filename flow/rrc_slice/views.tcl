@@ -1,0 +1,13 @@
+# timing view at one corner
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(DESIGN_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+set corner $::env(CORNER_NAME)
+write_timing_model -library_name rrc_slice_$corner -cell_name rrc_slice $::env(OUT)
+puts "timing view $corner written"
