@@ -1,0 +1,140 @@
+# checks of the project's own, beside sign-off
+# Each level is checked on its placed views until it is routed. A check that
+# cannot run fails.
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+CHECK_MACRO_MODEL = models/fakeram_256x64.sv
+CHECK_PNR = env -u FLOW_SCAN_FREE $(PNR_EXE) -no_init -threads $(THREADS) -exit
+
+.PHONY: own-checks check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top \
+  flat-timing clock-tree
+
+own-checks: check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top flat-timing clock-tree
+
+# top floorplan
+TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/placed.def
+TOP_SLICE_LEF ?= $(TOP_BUILD)/slice/rrc_slice.lef
+
+check-top-floorplan: $(TOP_FLOORPLAN_DEF) $(TOP_SLICE_LEF)
+	$(PYTHON) scripts/check_floorplan_top.py --def $(TOP_FLOORPLAN_DEF) --slice-lef $(TOP_SLICE_LEF) \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --config flow/rrc_top/config.mk --pdn flow/rrc_top/pdn.tcl
+
+# scan shift through every chain
+# The netlists and their chain records are arguments, the placed ones by default.
+SCAN_SLICE_NETLIST ?= $(SLICE_BUILD)/placed.v
+SCAN_SLICE_CHAINS ?= $(SLICE_BUILD)/scan_chains.json
+SCAN_TOP_NETLIST ?= $(TOP_BUILD)/placed.v
+SCAN_TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.json
+scan_prepare = $(PYTHON) scripts/scan_shift.py prepare $(foreach model,$(CHECK_CELL_MODELS),--cell-model $(model)) \
+  --macro-model $(CHECK_MACRO_MODEL) --bench tb/scan_shift_tb.sv --out $(CHECKS_DIR)/$(1)
+scan_judge = $(call check_simulate,$(CHECKS_DIR)/$(1),scan_shift_tb); \
+  $(PYTHON) scripts/scan_shift.py judge --log $(CHECKS_DIR)/$(1)/sim.log --status $$? --out $(CHECKS_DIR)/$(1)
+
+scan-shift-slice: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS)
+	$(call scan_prepare,scan_slice) --level slice --netlist $(SCAN_SLICE_NETLIST) --chains $(SCAN_SLICE_CHAINS)
+	$(call scan_judge,scan_slice)
+
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS)
+	$(call scan_prepare,scan_top) --level top --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) \
+	  --slice-netlist $(SCAN_SLICE_NETLIST) --slice-chains $(SCAN_SLICE_CHAINS)
+	$(call scan_judge,scan_top)
+
+# control outputs after reset, from an unknown state
+# The RTL run is the check. The netlist runs take the same netlists as the
+# scan shift.
+x_prepare = $(PYTHON) scripts/x_after_reset.py prepare --macro-model $(CHECK_MACRO_MODEL) \
+  --bench tb/rrc_xcheck_tb.sv --out $(CHECKS_DIR)/$(1)
+x_judge = $(call check_simulate,$(CHECKS_DIR)/$(1),rrc_xcheck_tb); \
+  $(PYTHON) scripts/x_after_reset.py judge --log $(CHECKS_DIR)/$(1)/sim.log --status $$?
+
+x-reset:
+	$(call x_prepare,x_rtl) --level rtl
+	$(call x_judge,x_rtl)
+
+x-reset-slice: $(SCAN_SLICE_NETLIST)
+	$(call x_prepare,x_slice) --level slice --slice-netlist $(SCAN_SLICE_NETLIST) \
+	  $(foreach model,$(CHECK_CELL_MODELS),--cell-model $(model))
+	$(call x_judge,x_slice)
+
+x-reset-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
+	$(call x_prepare,x_top) --level top --netlist $(SCAN_TOP_NETLIST) --slice-netlist $(SCAN_SLICE_NETLIST) \
+	  $(foreach model,$(CHECK_CELL_MODELS),--cell-model $(model))
+	$(call x_judge,x_top)
+
+# flat timing of the top with its four slices
+# A level given as a placed database (FLAT_TOP_DB, FLAT_SLICE_DB) is timed on
+# its placement parasitics, and otherwise on the final netlist and the
+# extraction of its sign-off run. Clocks are propagated once both levels have a
+# tree, and ideal before (FLAT_CLOCKS=ideal).
+FLAT_DIR = $(CHECKS_DIR)/flat
+FLAT_CLOCKS ?= propagated
+FLAT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEF)
+flat_libs = $(call top_libs,$(flat_corner_$(1)),RVT LVT SLVT) $(SRAM_LIB)
+flat_corner_slow = SS
+flat_corner_fast = FF
+
+ifdef FLAT_TOP_DB
+FLAT_TOP_NETLIST = $(FLAT_DIR)/rrc_top_placed.v
+flat_top_spef = $(FLAT_DIR)/rrc_top_placed.spef
+else
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/rrc_top/layout/final.v
+flat_top_spef = $(SIGNOFF_OUT)/rrc_top/parasitics/$(flat_corner_$(1)).spef
+endif
+ifdef FLAT_SLICE_DB
+FLAT_SLICE_NETLIST = $(FLAT_DIR)/rrc_slice_placed.v
+flat_slice_spef = $(FLAT_DIR)/rrc_slice_placed.spef
+else
+FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/rrc_slice/layout/final.v
+flat_slice_spef = $(SIGNOFF_OUT)/rrc_slice/parasitics/$(flat_corner_$(1)).spef
+endif
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(foreach corner,slow fast,$(call flat_top_spef,$(corner)) \
+  $(call flat_slice_spef,$(corner)))
+
+$(FLAT_DIR)/rrc_top_placed.v $(FLAT_DIR)/rrc_top_placed.spef &: $(FLAT_TOP_DB)
+	mkdir -p $(FLAT_DIR)
+	DESIGN_ODB=$(abspath $<) LIBS="$(call flat_libs,slow)" PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(abspath $(FLAT_DIR))/rrc_top_placed \
+	  $(CHECK_PNR) scripts/flat_timing_estimate.tcl > $(FLAT_DIR)/rrc_top_placed.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/rrc_top_placed.log; exit 1; }
+
+$(FLAT_DIR)/rrc_slice_placed.v $(FLAT_DIR)/rrc_slice_placed.spef &: $(FLAT_SLICE_DB)
+	mkdir -p $(FLAT_DIR)
+	DESIGN_ODB=$(abspath $<) LIBS="$(call flat_libs,slow)" PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(abspath $(FLAT_DIR))/rrc_slice_placed \
+	  $(CHECK_PNR) scripts/flat_timing_estimate.tcl > $(FLAT_DIR)/rrc_slice_placed.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/rrc_slice_placed.log; exit 1; }
+
+# one session for each mode and corner
+flat_session = LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(2))" TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+  SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) TOP_SPEF=$(abspath $(call flat_top_spef,$(2))) \
+  SLICE_SPEF=$(abspath $(call flat_slice_spef,$(2))) SDC=$(abspath constraints/rrc_top.$(1).sdc) CLOCKS=$(FLAT_CLOCKS) \
+  MODE=$(1) CORNER_NAME=$(2) REPORT=$(abspath $(FLAT_DIR))/$(1)_$(2).rpt \
+  $(CHECK_PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
+  || { failed=1; grep -h "ERROR\|FAIL" $(FLAT_DIR)/$(1)_$(2).log $(FLAT_DIR)/$(1)_$(2).rpt | head -5; }; \
+  grep -h "^setup\|^hold" $(FLAT_DIR)/$(1)_$(2).rpt 2>/dev/null;
+
+flat-timing: $(FLAT_INPUTS)
+	mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_session,$(mode),$(corner)))) \
+	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; exit 1; fi
+
+# clock tree across both levels
+CLOCK_BLOCK_LIMIT ?= 595
+CLOCK_SLICE_LIMIT ?= 350
+CLOCK_SKEW_LIMIT ?= 100
+CLOCK_FANOUT_LIMIT ?= 100
+clock_session = LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(1))" TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+  SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) TOP_SPEF=$(abspath $(call flat_top_spef,$(1))) \
+  SLICE_SPEF=$(abspath $(call flat_slice_spef,$(1))) SDC=$(abspath constraints/rrc_top.func.sdc) \
+  BLOCK_LIMIT=$(CLOCK_BLOCK_LIMIT) SLICE_LIMIT=$(CLOCK_SLICE_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+  FANOUT_LIMIT=$(CLOCK_FANOUT_LIMIT) CORNER_NAME=$(1) REPORT=$(abspath $(FLAT_DIR))/clock_$(1).rpt \
+  $(CHECK_PNR) scripts/clock_tree_report.tcl > $(FLAT_DIR)/clock_$(1).log 2>&1 \
+  || { failed=1; grep -h "ERROR" $(FLAT_DIR)/clock_$(1).log | head -5; }; \
+  grep -hv "^clock net\|^netlists\|^parasitics" $(FLAT_DIR)/clock_$(1).rpt 2>/dev/null;
+
+clock-tree: $(FLAT_INPUTS)
+	mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	$(foreach corner,slow fast,$(call clock_session,$(corner))) \
+	if [ $$failed -eq 0 ]; then echo "CLOCK TREE PASS"; else echo "CLOCK TREE FAIL"; exit 1; fi
