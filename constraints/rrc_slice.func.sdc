@@ -29,6 +29,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # paths get hold repair; every timing run holds it.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Left free, scan_en reaches the clock gates, which sit near the root of the
+  # tree, with the functional budget. It changes only around shift cycles of
+  # 10 ns, so the flow gives its paths two cycles.
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
 }
 
 # port groups
