@@ -8,6 +8,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SLICE_SDC := $(SDC_FILE)
 export MACRO_CLOCK_DRIVER = BUFx12f_ASAP7_75t_R
 export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
+export MACRO_CLOCK_LEAD = 20
 
 # repair after the tree
 # Hold inside the slice reads 4 to 6 ps worse in flat timing than alone, so

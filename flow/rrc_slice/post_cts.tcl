@@ -1,10 +1,8 @@
 # macro clocks on the register tree
-# Each macro is fed from the tree net one level above the nearest ungated leaf
-# buffer, through two buffers: a strong one beside that net's loads, which drives
-# the long wire out to the macro, and one at the macro's clock pin. Their delay
-# and the wire's take about the time of the two tree levels below, so that the
-# macro is clocked with the registers, and the 25 fF pin and long wires load no
-# net of the tree.
+# Each macro is fed from a net of the ungated register tree above the leaf
+# buffer nearest to it, through two buffers: a strong one beside that net's
+# loads, which drives the long wire out to the macro, and one at the macro's
+# clock pin. The 25 fF pin and the long wires so load no net of the tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -47,6 +45,7 @@ if {![llength $leaves]} {
 }
 
 set index 0
+set drivers {}
 foreach entry $::macro_clock_pins {
   lassign $entry macro clock_name
   set pin [$macro findITerm clk]
@@ -77,12 +76,54 @@ foreach entry $::macro_clock_pins {
   set near [insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [list [get_pins [$macro getName]/clk]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name macro_clock_${index}_pin -net_name macro_clock_${index}_pin]
-  insert_buffer -buffer_cell $::env(MACRO_CLOCK_DRIVER) -load_pins [list [get_pins [get_full_name $near]/A]] \
+  set driver [insert_buffer -buffer_cell $::env(MACRO_CLOCK_DRIVER) -load_pins [list [get_pins [get_full_name $near]/A]] \
     -location [list [expr {double($source_x) / $dbu}] [expr {double($source_y) / $dbu}]] \
-    -buffer_name macro_clock_${index}_wire -net_name macro_clock_${index}_wire
-  puts "[$macro getName] clocked from [$feed getName] beside [$source getName], \
-    [expr {double(abs($source_x - $x) + abs($source_y - $y)) / $dbu}] um away"
+    -buffer_name macro_clock_${index}_wire -net_name macro_clock_${index}_wire]
+  lappend drivers [list $macro [sta::sta_to_db_inst $driver]]
   incr index
+}
+
+# macro clocks ahead of the registers
+# A macro input needs 50 ps of hold, which costs buffers at every address and
+# data pin. A macro whose clock comes later than MACRO_CLOCK_LEAD before the
+# mean register arrival has its driver moved up one level of the tree, for a
+# few rounds. Its paths keep some 400 ps of setup slack.
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
+    if {![regexp {^(SDF|DFF)} $master]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  set target [expr {[register_mean] - $::env(MACRO_CLOCK_LEAD)}]
+  set moved 0
+  foreach entry $drivers {
+    lassign $entry macro driver
+    if {[get_property [get_pins [$macro getName]/clk] arrival_max_rise] <= $target} continue
+    set input [$driver findITerm A]
+    set source [[$input getNet] getFirstOutput]
+    if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} continue
+    set parent [[[$source getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    $driver setLocation {*}[[$source getInst] getLocation]
+    incr moved
+  }
+  puts "round $round: [llength $drivers] macros aimed at [format %.1f $target] ps, $moved moved up a level"
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+foreach entry $drivers {
+  lassign $entry macro driver
+  puts "[$macro getName] clocked from [[[$driver findITerm A] getNet] getName] at\
+    [format %.1f [get_property [get_pins [$macro getName]/clk] arrival_max_rise]] ps"
 }
 global_connect
 
