@@ -63,26 +63,26 @@ slice_flow = $(SLICE_FLOW) $(2) > $(SLICE_BUILD)/flow_$(1).log 2>&1 || { tail -3
 synth-slice: $(SLICE_BUILD)/synth.v
 
 $(SLICE_STAMPS)/synth: FORCE
-	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(SYNTH_EFFORT))
+	@$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(SYNTH_EFFORT))
 
 $(SLICE_STAMPS)/floorplan: FORCE
-	$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/config.mk flow/rrc_slice/pins.tcl flow/rrc_slice/macros.tcl \
+	@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/config.mk flow/rrc_slice/pins.tcl flow/rrc_slice/macros.tcl \
 	  flow/rrc_slice/tapcell.tcl flow/rrc_slice/pdn.tcl flow/rrc_slice/m6_bands.tcl flow/scripts/dont_use.tcl \
 	  flow/scripts/scan_swap.tcl,$(PLATFORM_DIR))
 
 $(SLICE_STAMPS)/place: FORCE
-	$(call content_stamp,flow/scripts/scan_stitch.tcl flow/scripts/dont_use.tcl,)
+	@$(call content_stamp,flow/scripts/scan_stitch.tcl flow/scripts/dont_use.tcl,)
 
 $(SLICE_STAMPS)/cts: FORCE
-	$(call content_stamp,flow/rrc_slice/cts.mk flow/rrc_slice/pre_cts.tcl flow/rrc_slice/post_cts.tcl,)
+	@$(call content_stamp,flow/rrc_slice/cts.mk flow/rrc_slice/pre_cts.tcl flow/rrc_slice/post_cts.tcl,)
 
 $(SLICE_STAMPS)/route: FORCE
-	$(call content_stamp,flow/rrc_slice/route.mk,)
+	@$(call content_stamp,flow/rrc_slice/route.mk,)
 
 # The netlist is compared by content too, since synthesis can give the same
 # netlist again.
 $(SLICE_STAMPS)/netlist: $(SLICE_BUILD)/synth.v FORCE
-	$(call content_stamp,$(SLICE_BUILD)/synth.v,)
+	@$(call content_stamp,$(SLICE_BUILD)/synth.v,)
 
 # floorplan
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
@@ -176,7 +176,7 @@ SLICE_HANDOFF = $(SLICE_BUILD)/rrc_slice.lef $(foreach corner,slow typical fast,
 handoff-slice: $(SLICE_HANDOFF)
 
 $(SLICE_STAMPS)/views: FORCE
-	$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/views.tcl,)
+	@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/views.tcl,)
 
 $(SLICE_VIEWS)/rrc_slice.sdc: $(SLICE_STAMPS)/views
 	mkdir -p $(SLICE_VIEWS)
@@ -205,7 +205,7 @@ checks-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
 	done
 
 early-slice: $(SLICE_BUILD)/place_gp.def
-	signoff run signoff/rrc_slice.toml --early $< > $(SLICE_BUILD)/early.log 2>&1 || (tail -30 $(SLICE_BUILD)/early.log; exit 1)
+	signoff run signoff/rrc_slice.toml --early $< --out $(abspath $(SLICE_BUILD))/early > $(SLICE_BUILD)/early.log 2>&1 || (tail -30 $(SLICE_BUILD)/early.log; exit 1)
 	tail -3 $(SLICE_BUILD)/early.log
 
 check-floorplan-slice: $(SLICE_BUILD)/place_gp.def
@@ -230,8 +230,11 @@ slvt-slice: $(SLICE_BUILD)/final.def
 	$(PYTHON) scripts/check_vt_share.py --def $(SLICE_BUILD)/final.def --flavour SL --max $(SLICE_SLVT_LIMIT)
 
 # sign-off of the routed slice, every check
+# Its reports go to build/signoff/rrc_slice, where the top's level check looks,
+# only when the slice is built in build/ itself.
 signoff-slice: $(SLICE_BUILD)/final.def
-	signoff run signoff/rrc_slice.toml -j $(THREADS) > $(SLICE_BUILD)/signoff.log 2>&1; \
+	signoff run signoff/rrc_slice.toml -D build=$(BUILD_DIR) -j $(THREADS) \
+	  $(if $(filter build,$(BUILD_DIR)),,--out $(abspath $(SLICE_BUILD))/signoff) > $(SLICE_BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(SLICE_BUILD)/signoff.log; exit $$status
 
 picture-slice: $(SLICE_BUILD)/placed.def
