@@ -291,7 +291,7 @@ def main():
     report.check(bool(pin_layer_settings) and pin_layer_settings <= SUPPLY_LAYERS and SUPPLY_LAYERS <= mesh,
                  "supply grid with pins on %s and straps on %s" % (" ".join(sorted(pin_layer_settings)), " ".join(sorted(mesh))))
     report.check(SUPPLY_LAYERS <= special and max((layer_number(layer) or 0 for layer in special), default=0) <= 9,
-                 "supply wiring on %s" % " ".join(sorted(special)))
+                 "supply wiring on %s" % (" ".join(sorted(special)) or "no layer"))
 
     # M6 kept free over each slice
     m6_grids = tracks.get(("M6", "Y"), set())
