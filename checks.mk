@@ -109,9 +109,9 @@ flat_session = LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(2))" TOP_NETLIST=$(a
   SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) TOP_SPEF=$(abspath $(call flat_top_spef,$(2))) \
   SLICE_SPEF=$(abspath $(call flat_slice_spef,$(2))) SDC=$(abspath constraints/rrc_top.$(1).sdc) CLOCKS=$(FLAT_CLOCKS) \
   MODE=$(1) CORNER_NAME=$(2) REPORT=$(abspath $(FLAT_DIR))/$(1)_$(2).rpt \
-  $(CHECK_PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
-  || { failed=1; grep -h "ERROR\|FAIL" $(FLAT_DIR)/$(1)_$(2).log $(FLAT_DIR)/$(1)_$(2).rpt | head -5; }; \
-  grep -h "^setup\|^hold" $(FLAT_DIR)/$(1)_$(2).rpt 2>/dev/null;
+  $(CHECK_PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; status=$$?; \
+  grep -h "^setup\|^hold" $(FLAT_DIR)/$(1)_$(2).rpt 2>/dev/null; \
+  if [ $$status -ne 0 ]; then failed=1; grep -h "ERROR\|FAIL" $(FLAT_DIR)/$(1)_$(2).log $(FLAT_DIR)/$(1)_$(2).rpt | head -5; fi;
 
 flat-timing: $(FLAT_INPUTS)
 	mkdir -p $(FLAT_DIR)
@@ -129,9 +129,9 @@ clock_session = LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(1))" TOP_NETLIST=$(
   SLICE_SPEF=$(abspath $(call flat_slice_spef,$(1))) SDC=$(abspath constraints/rrc_top.func.sdc) \
   BLOCK_LIMIT=$(CLOCK_BLOCK_LIMIT) SLICE_LIMIT=$(CLOCK_SLICE_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
   FANOUT_LIMIT=$(CLOCK_FANOUT_LIMIT) CORNER_NAME=$(1) REPORT=$(abspath $(FLAT_DIR))/clock_$(1).rpt \
-  $(CHECK_PNR) scripts/clock_tree_report.tcl > $(FLAT_DIR)/clock_$(1).log 2>&1 \
-  || { failed=1; grep -h "ERROR" $(FLAT_DIR)/clock_$(1).log | head -5; }; \
-  grep -hv "^clock net\|^netlists\|^parasitics" $(FLAT_DIR)/clock_$(1).rpt 2>/dev/null;
+  $(CHECK_PNR) scripts/clock_tree_report.tcl > $(FLAT_DIR)/clock_$(1).log 2>&1; status=$$?; \
+  grep -hv "^clock net\|^netlists\|^parasitics" $(FLAT_DIR)/clock_$(1).rpt 2>/dev/null; \
+  if [ $$status -ne 0 ]; then failed=1; grep -h "ERROR" $(FLAT_DIR)/clock_$(1).log | head -5; fi;
 
 clock-tree: $(FLAT_INPUTS)
 	mkdir -p $(FLAT_DIR)

@@ -76,6 +76,12 @@ foreach {check delay} {setup max hold min} {
   puts $file [format "%s %s %s worst %.1f ps total %.1f ps failing endpoints %d" \
     $check $mode $corner [sta::time_sta_ui $worst] [sta::time_sta_ui $total] $violations]
   if {$worst < 0} { set failed 1 }
+
+  # A run with nothing constrained would pass with infinite slack.
+  if {$worst > 1e-6} {
+    puts $file "FAIL: no constrained $check path"
+    set failed 1
+  }
 }
 
 # slice port groups
@@ -93,6 +99,7 @@ foreach slice $slices {
           append line [format " %s %8.1f" $check [sta::time_sta_ui [[lindex $ends 0] slack]]]
         } else {
           append line [format " %s %8s" $check none]
+          set failed 1
         }
       }
       puts $file $line
