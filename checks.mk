@@ -2,7 +2,8 @@
 # Each level is checked on its placed views until it is routed. A check that
 # cannot run fails.
 CHECKS_DIR ?= $(BUILD_DIR)/checks
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+SLICE_SIGNOFF_OUT ?= $(if $(filter build,$(BUILD_DIR)),build/signoff/rrc_slice,$(SLICE_BUILD)/signoff)
+TOP_SIGNOFF_OUT ?= build/signoff/rrc_top
 CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 CHECK_MACRO_MODEL = models/fakeram_256x64.sv
 CHECK_PNR = env -u FLOW_SCAN_FREE $(PNR_EXE) -no_init -threads $(THREADS) -exit
@@ -79,15 +80,15 @@ ifdef FLAT_TOP_DB
 FLAT_TOP_NETLIST = $(FLAT_DIR)/rrc_top_placed.v
 flat_top_spef = $(FLAT_DIR)/rrc_top_placed.spef
 else
-FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/rrc_top/layout/final.v
-flat_top_spef = $(SIGNOFF_OUT)/rrc_top/parasitics/$(flat_corner_$(1)).spef
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF_OUT)/layout/final.v
+flat_top_spef = $(TOP_SIGNOFF_OUT)/parasitics/$(flat_corner_$(1)).spef
 endif
 ifdef FLAT_SLICE_DB
 FLAT_SLICE_NETLIST = $(FLAT_DIR)/rrc_slice_placed.v
 flat_slice_spef = $(FLAT_DIR)/rrc_slice_placed.spef
 else
-FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/rrc_slice/layout/final.v
-flat_slice_spef = $(SIGNOFF_OUT)/rrc_slice/parasitics/$(flat_corner_$(1)).spef
+FLAT_SLICE_NETLIST ?= $(SLICE_SIGNOFF_OUT)/layout/final.v
+flat_slice_spef = $(SLICE_SIGNOFF_OUT)/parasitics/$(flat_corner_$(1)).spef
 endif
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(foreach corner,slow fast,$(call flat_top_spef,$(corner)) \
   $(call flat_slice_spef,$(corner)))
