@@ -6,10 +6,11 @@ slice_place_01,rrc_slice,0002ed9,global placement,+18.7,0,,0.099,,1295,54.2,slic
 slice_place_01,rrc_slice,0002ed9,detailed placement and repair,+19.3,0,+2.5 (ideal clocks),,,1295,54.2,slice_place_01.rst
 slice_early_01,rrc_slice,0002ed9,early sign-off,,,,,,,,slice_early_01.rst
 top_synth_01,rrc_top,2bfe5c8,synthesis,-75 (estimate),,,,,3130,,top_synth_01.rst
-top_place_00a,rrc_top,1f2c3b1,detailed placement and repair,+36.9,0,,0.097,,3983,84,top_place_01.rst
-top_place_00b,rrc_top,1f2c3b1,detailed placement and repair,+41.4,0,,0.100,,4017,88,top_place_01.rst
-top_place_00c,rrc_top,1f2c3b1,detailed placement and repair,+56.0,0,,0.099,,3980,86,top_place_01.rst
-top_place_01,rrc_top,2bfe5c8,detailed placement and repair,+61.0 (estimate),0,,0.100,,4042,87,top_place_01.rst
-top_place_01a,rrc_top,2bfe5c8,detailed placement and repair,-19.5 (estimate),-41.7,,0.099,,4136,85,top_place_01.rst
-top_place_01b,rrc_top,2bfe5c8,detailed placement and repair,+25.6 (estimate),0,,0.100,,4031,87,top_place_01.rst
-top_early_01,rrc_top,2bfe5c8,early sign-off,,,,,,,,top_early_01.rst
+top_place_00a,rrc_top,1f2c3b1,detailed placement and repair,+36.9 (estimate),0,,0.097,,3983,84,top_place_01.rst
+top_place_00b,rrc_top,1f2c3b1,detailed placement and repair,+41.4 (estimate),0,,0.100,,4017,88,top_place_01.rst
+top_place_00c,rrc_top,1f2c3b1,detailed placement and repair,+56.0 (estimate),0,,0.099,,3980,86,top_place_01.rst
+top_place_00d,rrc_top,2bfe5c8,detailed placement and repair,+61.0 (estimate),0,,0.100,,4042,87,top_place_01.rst
+top_place_00e,rrc_top,2bfe5c8,detailed placement and repair,-19.5 (estimate),-41.7,,0.099,,4136,85,top_place_01.rst
+top_place_00f,rrc_top,2bfe5c8,detailed placement and repair,+25.6 (estimate),0,,0.100,,4031,87,top_place_01.rst
+top_place_01,rrc_top,1d6db1e,detailed placement and repair,+60.3 (estimate),0,,0.100,,4012,87,top_place_01.rst
+top_early_01,rrc_top,1d6db1e,early sign-off,,,,,,,,top_early_01.rst

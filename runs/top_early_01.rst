@@ -1,7 +1,7 @@
 Early sign-off of the placed top
 ================================
 
-``signoff run signoff/rrc_top.toml --early`` judges lock, placement (taps), exceptions, constrained and sdc in both modes. It was run first on the synthesized netlist and then on the placed design of top_place_01 (``make early-top``).
+``signoff run signoff/rrc_top.toml --early`` judges lock, placement (taps), exceptions, constrained and sdc in both modes. It was run first on the synthesized netlist and then on the placed design of top_place_01 (``make early-top``, with ``TOP_SIGNOFF`` naming another configuration where needed).
 
 On the netlist with the project's configuration, exceptions and constrained passed, and the slice's paths were not judged, since its Liberty was not at the path that the configuration names. The sdc check failed on ports that no limit covers and on the scan budgets of the functional mode::
 
@@ -53,29 +53,38 @@ The scan ports now keep 40% of the clk period (355 ps) outside the block in the 
    driver = "BUFx4_ASAP7_75t_R"
    load_ff = 4
 
+Since then the project's configuration has received port entries of its own (the scan budgets above, one shift-mode entry for all other ports at 355 ps, and the driver and load). On the placed design of top_place_01 (commit 1d6db1e) it passes all five groups, but it names the slice's views under ``build/rrc_slice/``, which the slice's routed flow writes and the top's placement does not, so the paths into and out of the slices are not judged there. Naming the views of top_place_01 instead, as the trial configuration does, brings them in.
+
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Netlist, project configuration
-     - Placed design, trial configuration
+     - Netlist, first configuration
+     - Placed design, project configuration
+     - Placed design, views of top_place_01
    * - lock
      - pass (2 of 2)
-     - pass (2 of 2) in the checkout
+     - pass (2 of 2)
+     - pass (2 of 2)
    * - placement
      - not applicable (no taps in a netlist)
-     - pass (2 of 2, all 19,526 cells on a row within reach of a tap)
+     - pass (2 of 2, all 19,155 cells on a row within reach of a tap)
+     - pass (2 of 2)
    * - exceptions
+     - pass (3 of 3)
      - pass (3 of 3)
      - pass (3 of 3)
    * - constrained
      - pass (12 of 12)
+     - pass (12 of 12), slices not judged
      - pass (19 of 19)
    * - sdc
      - fail (13 of 21)
      - pass (21 of 21)
+     - pass (21 of 21)
    * - verdict
      - SIGNOFF FAIL
      - SIGNOFF PARTIAL
+     - SIGNOFF PARTIAL
 
-The constrained check notes that rst_n and cfg_rst_n are timed by their 300 ps bound alone, as the constraints intend. The run times 34,974 endpoints with 10 exceptions over 8 of them, and takes about two minutes on four threads.
+The constrained check notes that rst_n and cfg_rst_n are timed by their 300 ps bound alone, as the constraints intend. With the views, the run times 34,974 endpoints with 10 exceptions over 8 of them, and takes about two minutes on four threads.
