@@ -28,7 +28,7 @@ TOP_CONFIG = $(abspath flow/rrc_top/config.mk)
 TOP_WORK = $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rrc_top/base
 TOP_VIEWS = $(abspath $(TOP_BUILD))/slice
-TOP_EQUIV = $(realpath $(TOP_BUILD))/equivalence
+TOP_EQUIV = $(firstword $(realpath $(TOP_BUILD)) $(abspath $(TOP_BUILD)))/equivalence
 TOP_PNR = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
 # placed slice database of the slice flow
