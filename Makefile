@@ -58,7 +58,7 @@ SLICE_PNR = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
 # Each stage's output goes to a log of its own beside the flow's logs, and its
 # tail is shown when the stage fails.
-slice_flow = $(SLICE_FLOW) $(2) > $(SLICE_BUILD)/flow_$(1).log 2>&1 || { tail -30 $(SLICE_BUILD)/flow_$(1).log; exit 1; }
+slice_flow = $(SLICE_FLOW) $(2) > $(abspath $(SLICE_BUILD))/flow_$(1).log 2>&1 || { tail -30 $(abspath $(SLICE_BUILD))/flow_$(1).log; exit 1; }
 
 synth-slice: $(SLICE_BUILD)/synth.v
 
@@ -246,7 +246,7 @@ picture-slice: $(SLICE_BUILD)/placed.def
 picture-route-slice: $(SLICE_BUILD)/final.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PNG=$(abspath doc/images/rrc_slice_route.png) \
-	  LEFS="$(LEFS)" WIRES=1 \
+	  LEFS="$(LEFS)" WIRES=1 WIDTH=300 \
 	  openroad -no_init -exit flow/scripts/picture.tcl > $(SLICE_BUILD)/picture_route.log 2>&1
 
 clean-slice:

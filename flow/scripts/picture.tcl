@@ -20,4 +20,5 @@ if {![info exists ::env(WIRES)]} {
 foreach {control value} $controls {
   lappend options -display_option [list $control $value]
 }
-save_image -area $area -width 420 {*}$options $::env(PNG)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 420}]
+save_image -area $area -width $width {*}$options $::env(PNG)
