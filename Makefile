@@ -175,12 +175,16 @@ SLICE_HANDOFF = $(SLICE_BUILD)/rrc_slice.lef $(foreach corner,slow typical fast,
 
 handoff-slice: $(SLICE_HANDOFF)
 
+# The clock port's load stands for the top's wire and goes too, or the views
+# would add it to the slice's clock pin.
+SLICE_VIEWS_DROP = -e set_driving_cell -e "set_load .* clk"
+
 $(SLICE_STAMPS)/views: FORCE
-	@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/views.tcl,)
+	@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/views.tcl,$(SLICE_VIEWS_DROP))
 
 $(SLICE_VIEWS)/rrc_slice.sdc: $(SLICE_STAMPS)/views
 	mkdir -p $(SLICE_VIEWS)
-	grep -v set_driving_cell $(SLICE_SDC) > $@
+	grep -v $(SLICE_VIEWS_DROP) $(SLICE_SDC) > $@
 
 $(SLICE_BUILD)/rrc_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/rrc_slice.sdc
 	DESIGN_ODB=$(SLICE_RESULTS)/6_final.odb SPEF=$(SLICE_RESULTS)/6_final.spef SDC=$(abspath $(SLICE_VIEWS))/rrc_slice.sdc \
