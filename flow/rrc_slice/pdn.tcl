@@ -12,15 +12,17 @@ set free $::env(M6_BAND_FREE)
 set used [expr {$period - $free}]
 set width 0.288
 #
-# The column pitch is four M5 strap pitches, so an offset that puts one strap
-# pair in the middle of the first pin channel puts one in every channel.
+# The column pitch is eight M5 strap pitches, so an offset that puts one strap
+# pair in the middle of the first pin channel puts one in every channel. The
+# rails between straps are thin, so the pitch is 2.7 um: at 5.4 um the clock's
+# root buffer near the east edge read 1.2% of static drop on VSS.
 set macro_width 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     set macro_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   }
 }
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m5_offset [expr {fmod($macro_width + $::env(MACRO_COLUMN_CHANNEL) / 2 - 0.156, $m5_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
