@@ -14,3 +14,9 @@ top_place_00e,rrc_top,2bfe5c8,detailed placement and repair,-19.5 (estimate),-41
 top_place_00f,rrc_top,2bfe5c8,detailed placement and repair,+25.6 (estimate),0,,0.100,,4031,87,top_place_01.rst
 top_place_01,rrc_top,1d6db1e,detailed placement and repair,+60.3 (estimate),0,,0.100,,4012,87,top_place_01.rst
 top_early_01,rrc_top,1d6db1e,early sign-off,,,,,,,,top_early_01.rst
+slice_route_01,rrc_slice,0002ed9,sign-off (routed),+20.5,0,+9.7,0,0,1392,54.6,slice_route_01.rst
+slice_route_01b,rrc_slice,0002ed9,sign-off (routed),+24.4,0,+4.1,0,0,1430,54.8,slice_route_01.rst
+slice_route_02,rrc_slice,0002ed9,sign-off timing (routed),+31.6,0,+10.5,0,0,,54.5,slice_route_02.rst
+slice_signoff_00,rrc_slice,0002ed9,sign-off (routed),+31.6,0,+10.5,0,0,1380,54.5,slice_signoff_01.rst
+slice_signoff_01,rrc_slice,0002ed9,sign-off (routed),+31.7,0,+10.5,0,0,1380,54.5,slice_signoff_01.rst
+slice_checks_01,rrc_slice,0002ed9,own checks (insertion delay 267.7 ps and SLVT 0%),,,,,,,,slice_checks_01.rst
