@@ -130,7 +130,7 @@ cts-slice: $(SLICE_RESULTS)/4_cts.odb
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts
 	$(call slice_flow,cts,do-cts)
-	@grep -A1 "^worst slack" $(SLICE_BUILD)/flow_cts.log | tail -4
+	@grep -A1 "^worst slack" $(abspath $(SLICE_BUILD))/flow_cts.log | tail -4
 
 # global route, with repair on its parasitics
 # The congestion report and the slack decide whether detailed routing is worth
@@ -139,12 +139,25 @@ grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route
 	$(call slice_flow,grt,do-5_1_grt)
-	@grep "GRT-9038\|GRT-0018\|FLW-0009" $(SLICE_BUILD)/flow_grt.log | tail -3
+	@grep "GRT-9038\|GRT-0018\|FLW-0009" $(abspath $(SLICE_BUILD))/flow_grt.log | tail -3
 
 # detailed route and fill cells
+# Detailed routing starts only from a global route without overflow and with
+# setup nearly met (SLICE_GRT_SLACK_FLOOR, in ps), and its database is refused
+# when violations remain.
+SLICE_GRT_SLACK_FLOOR ?= -20
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	@log=$(abspath $(SLICE_BUILD))/flow_grt.log; \
+	  overflow=$$(grep -A12 "Final congestion report" $$log | awk '$$1 == "Total" { print $$NF }'); \
+	  slack=$$(sed -n 's/.*FLW-0009\] Clock clk slack //p' $$log | tail -1); \
+	  echo "global route: overflow $$overflow, setup slack $$slack ps"; \
+	  if [ "$$overflow" != 0 ] || awk "BEGIN { exit !($$slack < $(SLICE_GRT_SLACK_FLOOR)) }"; then \
+	    echo "no detailed route: see the congestion report and the paths in $$log"; exit 1; \
+	  fi
 	$(call slice_flow,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	@grep "DRT-0199" $(SLICE_BUILD)/flow_route.log | tail -1
+	@violations=$$(sed -n 's/.*DRT-0199\] *Number of violations = \([0-9]*\).*/\1/p' $(abspath $(SLICE_BUILD))/flow_route.log | tail -1); \
+	  echo "detailed route: $$violations violations"; \
+	  [ "$$violations" = 0 ] || { rm -f $@; exit 1; }
 
 # final database, parasitics and GDS
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
