@@ -10,6 +10,9 @@ EQUIV_EXE ?= eqcheck
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 TOP_SYNTH_EFFORT ?= high
 
+# The layout tool's own settings, which the top's first hook sources.
+TOP_TOOL_SETTINGS = $(abspath tools/top_pnr.tcl)
+
 # synthesis of the top
 define top-synthesize
 	rm -rf $(TOP_BUILD)/synth
