@@ -39,6 +39,14 @@ OUTLINE = python3 $(FLOW_DIR)/outline.py $(SLICE_VIEWS)/rrc_slice.lef --spine $(
 export DIE_AREA := $(shell $(OUTLINE) --print die)
 export CORE_AREA := $(shell $(OUTLINE) --print core)
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+
+# barred cells
+# The platform bars every weak (xp) cell. The hold buffers HB1xp67 to HB4xp67
+# are freed here: each input port needs some 60 ps of hold padding at the slow
+# corner, and an HB4xp67 gives three times the delay of a BUFx2 in 1.4 times
+# its area. The platform's own setting would replace this one.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* FILLERxp* HAxp* INVxp* MAJIxp* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/slices.tcl
 export MACRO_ROWS_HALO_X = 0.54
@@ -69,9 +77,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
-# clock tree
-# Port budgets follow the tree, so the constraints are read again once it is
-# built, ahead of the timing repair.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export TOP_SDC = $(SDC_FILE)
+# clock tree, routing and finishing
+# Their settings stand in files of their own, so that a change there redoes only
+# the stages that read them.
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -30,12 +30,16 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/rrc_top/base
 TOP_VIEWS = $(abspath $(TOP_BUILD))/slice
 TOP_EQUIV = $(firstword $(realpath $(TOP_BUILD)) $(abspath $(TOP_BUILD)))/equivalence
 TOP_PNR = $(PNR_EXE) -no_init -threads $(THREADS) -exit
+TOP_VIEW_FILES = $(foreach view,rrc_slice.lef rrc_slice_slow.lib rrc_slice_typical.lib rrc_slice_fast.lib rrc_slice.gds,\
+  $(TOP_VIEWS)/$(view))
 
-# placed slice database of the slice flow
-SLICE_PLACED ?= $(BUILD_DIR)/rrc_slice/orfs/results/asap7/rrc_slice/base/3_6_place_repair_timing.odb
+# routed slice
+# The top is built on the slice's hand-off: its abstract, one timing view per
+# corner, each written in a session of its own, and its GDS.
+TOP_SLICE_DIR ?= $(BUILD_DIR)/rrc_slice
 
-.PHONY: synth-top cells-top views-top floorplan-top place-top early-top check-floorplan-top picture-top \
-  equivalence-top ci-top clean-top
+.PHONY: synth-top cells-top views-top floorplan-top place-top cts-top grt-top route-top early-top \
+  check-floorplan-top picture-top equivalence-top ci-top clean-top
 
 # synthesis
 synth-top: $(TOP_BUILD)/synth.v
@@ -47,33 +51,24 @@ cells-top: $(TOP_BUILD)/synth.v
 	$(PYTHON) flow/rrc_top/unit_cells.py $< $(foreach lef,$(TOP_LAYOUT_LEFS),--lef $(lef)) | tee $(TOP_BUILD)/synth/units.txt
 
 # slice views
-# One timing view per corner, each in a session of its own, from the slice's
-# constraints without their driving cells, and the abstract from the slow session.
-$(TOP_VIEWS)/rrc_slice.sdc: constraints/rrc_slice.func.sdc
+# Copies of the slice's hand-off, so that a rebuilt slice is noticed and a run
+# keeps the views it started with.
+$(TOP_VIEWS)/rrc_slice.gds: $(TOP_SLICE_DIR)/final.gds
 	mkdir -p $(TOP_VIEWS)
-	grep -v set_driving_cell $< > $@
+	cp $< $@
 
-$(TOP_VIEWS)/rrc_slice_%.lib: $(SLICE_PLACED) $(TOP_VIEWS)/rrc_slice.sdc flow/rrc_top/slice_views.tcl
-	SLICE_DB=$(abspath $(SLICE_PLACED)) SLICE_SDC=$(TOP_VIEWS)/rrc_slice.sdc CORNER_NAME=$* \
-	  LIBS="$(call top_libs,$(top_corner_$*),RVT) $(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  VIEWS=$(TOP_VIEWS) WRITE_LEF=$(if $(filter slow,$*),1,0) FLOW_SCAN_FREE=1 \
-	  $(TOP_PNR) flow/rrc_top/slice_views.tcl > $(TOP_VIEWS)/views_$*.log 2>&1 \
-	  || (tail -20 $(TOP_VIEWS)/views_$*.log; exit 1)
+$(TOP_VIEWS)/rrc_slice%: $(TOP_SLICE_DIR)/rrc_slice%
+	mkdir -p $(TOP_VIEWS)
+	cp $< $@
 
-top_corner_slow = SS
-top_corner_typical = TT
-top_corner_fast = FF
-$(TOP_VIEWS)/rrc_slice.lef: $(TOP_VIEWS)/rrc_slice_slow.lib
-
-views-top: $(TOP_VIEWS)/rrc_slice.lef $(TOP_VIEWS)/rrc_slice_slow.lib $(TOP_VIEWS)/rrc_slice_typical.lib \
-  $(TOP_VIEWS)/rrc_slice_fast.lib
+views-top: $(TOP_VIEW_FILES)
 
 # floorplan and placement
 # The flow starts from the project's netlist. make -o keeps it from being made
 # again by the flow's own synthesis, so a new netlist clears the earlier results.
 TOP_FLOW = cd $(TOP_WORK) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-  SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD)/synth.v) SLICE_VIEWS=$(TOP_VIEWS) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD)/synth.v) SLICE_VIEWS=$(TOP_VIEWS) TOOL_SETTINGS=$(TOP_TOOL_SETTINGS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v $(TOP_SDC)
@@ -86,13 +81,56 @@ floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEW_FILES)
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	$(TOP_FLOW) $(TOP_RESULTS)/2_floorplan.odb
 
-# The flow does not see its hooks change, so their results go first.
-TOP_HOOKS = flow/rrc_top/config.mk flow/rrc_top/outline.py \
-  $(filter-out %report_timing.tcl %picture.tcl %slice_views.tcl,$(wildcard flow/rrc_top/*.tcl))
-TOP_VIEW_FILES = $(TOP_VIEWS)/rrc_slice.lef $(TOP_VIEWS)/rrc_slice_slow.lib $(TOP_VIEWS)/rrc_slice_fast.lib
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_HOOKS) $(TOP_VIEW_FILES)
-	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
-	$(TOP_FLOW) $@
+# The flow does not see its hooks change, so each stage clears its own results
+# and those after it when a hook of that stage changes. Every stage's output goes
+# to a log of its own, whose tail is shown when the stage fails.
+top_flow = $(TOP_FLOW) $(2) > $(TOP_BUILD)/flow_$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/flow_$(1).log; exit 1; }
+top_clear = rm -f $(foreach stage,$(1),$(TOP_RESULTS)/$(stage)_*)
+TOP_PLACE_HOOKS = $(addprefix flow/rrc_top/,config.mk outline.py geometry.tcl dont_use.tcl pins.tcl slices.tcl \
+  pdn.tcl scan_swap.tcl scan_stitch.tcl place_repair.tcl wire_rc.tcl layer_rc.tcl) $(TOP_TOOL_SETTINGS)
+TOP_CTS_HOOKS = $(addprefix flow/rrc_top/,cts.mk clock_trunk.tcl clock_balance.tcl post_cts.tcl route_layers.tcl)
+TOP_ROUTE_HOOKS = $(addprefix flow/rrc_top/,route.mk)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLACE_HOOKS) $(TOP_VIEW_FILES)
+	$(call top_clear,2 3 4 5 6)
+	$(call top_flow,place,$@ $(TOP_RESULTS)/3_place.sdc)
+
+# clock tree, with setup and hold repair at both corners
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS)
+	$(call top_clear,4 5 6)
+	$(call top_flow,cts,do-cts)
+	@grep "^slices\|^cfg_clk:\|^worst slack" $(TOP_BUILD)/flow_cts.log
+
+# global route, with repair on its parasitics
+# The congestion report and the slack decide whether detailed routing is worth
+# its time.
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_HOOKS)
+	$(call top_clear,5 6)
+	$(call top_flow,grt,do-5_1_grt)
+	@grep "GRT-9038\|GRT-0018\|FLW-0009" $(TOP_BUILD)/flow_grt.log | tail -3
+
+# detailed route and fill cells
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call top_clear,5_2 5_3 5_route 6)
+	$(call top_flow,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@grep "DRT-0199" $(TOP_BUILD)/flow_route.log | tail -1
+
+# final database, parasitics and the GDS with the slice's merged in
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(call top_clear,6)
+	$(call top_flow,final,do-finish do-gds)
+
+# sign-off's views
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds &: $(TOP_RESULTS)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+route-top: $(TOP_BUILD)/final.def
 
 # placed views for the checks, the picture and sign-off's early run
 $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v: $(TOP_RESULTS)/3_place.odb

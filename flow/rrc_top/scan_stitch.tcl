@@ -54,7 +54,7 @@ foreach {clock count first} $::env(SCAN_DOMAINS) {
   foreach cell [all_registers -clock [get_clocks $clock] -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend members [list $inst {*}[centre [$inst getBBox]]]
+      lappend members [list $inst {*}[centre [$inst getBBox]] [[[$inst findITerm CLK] getNet] getName]]
     }
   }
   set members [lsort -integer -index 2 $members]
@@ -67,7 +67,12 @@ foreach {clock count first} $::env(SCAN_DOMAINS) {
     set scan_out "scan_out\[$index\]"
 
     # nearest neighbour walk
+    # The walk finishes the flops behind one clock gate before it moves to
+    # another. A step between two gates' trees crosses their skew and would
+    # need hold buffers.
     lassign [centre [[[$block findBTerm $scan_in] getBPins] getBBox]] x y
+    set gate ""
+    set away [expr {[[$block getDieArea] dx] + [[$block getDieArea] dy]}]
     set order {}
     while {[llength $left] > 0} {
       set best 0
@@ -75,13 +80,14 @@ foreach {clock count first} $::env(SCAN_DOMAINS) {
       set position 0
       foreach entry $left {
         set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+        if {[lindex $entry 3] ne $gate} { incr distance $away }
         if {$best_distance < 0 || $distance < $best_distance} {
           set best $position
           set best_distance $distance
         }
         incr position
       }
-      lassign [lindex $left $best] inst x y
+      lassign [lindex $left $best] inst x y gate
       lappend order $inst
       set left [lreplace $left $best $best]
     }

@@ -1,0 +1,3 @@
+# wire estimates
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
