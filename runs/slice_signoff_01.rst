@@ -1,15 +1,17 @@
 Whole sign-off of the routed slice
 ==================================
 
-The slice was built from RTL 0002ed9 in ``build/`` with ``make route-slice handoff-slice`` and judged by ``signoff run signoff/rrc_slice.toml -j 4 --record``, which took 15 min 40 s. Every check but gate simulation passed::
+The slice was built from RTL 0002ed9 in ``build/`` with ``make route-slice handoff-slice`` and judged by ``signoff run signoff/rrc_slice.toml -j 4 --record``, which took 15 min 9 s. Every check but gate simulation passed, and gate simulation stands in ``signoff/pending``::
 
-    FAIL  gatesim      0 of 4 items passed, 568 s
+    OPEN  gatesim      0 of 4 items passed, 262 s
             fail synth/test=retry: fails from seed2, seed3, ones: %Error: rrc_spine.sv:617: Assertion failed in rrc_tb.dut.u_spine: 'assert' failed.
             fail synth/test=workload: fails from seed2, seed3, ones: %Error: rrc_spine.sv:617: Assertion failed in rrc_tb.dut.u_spine: 'assert' failed.
             fail final/test=retry: fails from seed2, seed3, ones: %Error: rrc_spine.sv:617: Assertion failed in rrc_tb.dut.u_spine: 'assert' failed.
             fail final/test=workload: fails from seed2, seed3, ones: %Error: rrc_spine.sv:617: Assertion failed in rrc_tb.dut.u_spine: 'assert' failed.
-    PASS  ir           2 of 2 items passed, 725 s
-    SIGNOFF FAIL rrc_slice (not signed off): 26 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    PASS  ir           2 of 2 items passed, 677 s
+    SIGNOFF OPEN rrc_slice (not signed off): 26 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The run before it, on the same layout and without the pending row, gave the same figures and ended ``SIGNOFF FAIL`` on gate simulation alone. No ECO stage was needed, since no hold, slew or other timing item failed.
 
 The slice is tested where it stands in the top's testbench, and the failure comes from the spine's RTL, not from the slice. The assertion at ``rtl/rrc_spine.sv`` line 617 is guarded by ``disable iff (core_reset !== 1'b0)``. From a random start the reset synchronizer's output can start at 0, so the assertion is armed at the first clk edge, before the reset has acted, and compares two registers that hold random values (``[0] %Error`` in every failing log). The synthesized netlist fails in the same way as the routed one, and the RTL run of the bench passes. The row ``rrc_slice:gatesim`` in ``signoff/pending`` stands for it until the assertion waits for a completed reset.
 
