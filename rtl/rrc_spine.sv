@@ -7,6 +7,8 @@ module rrc_spine
   input  logic clk,
   input  logic scan_en,
   input  logic core_reset,
+  // block reset pin, read only by the latency assertions
+  input  logic rst_n,
 
   input  logic det_llr_valid,
   input  logic det_llr_ready,
@@ -597,6 +599,8 @@ module rrc_spine
   // A request on the slice inputs meets the macros' read edge (E0) two edges later, and its beat must be
   // loaded into the output stage SLICE_CMB_LATENCY edges after E0, whatever dec_llr_ready does. The
   // expected arrivals are kept in a shift register that a core reset clears, as it drops beats in flight.
+  // The checks also wait for the block's reset pin, because from an unknown start the synchronized reset
+  // can read 0 before any reset has acted.
   localparam int READ_EDGE_DELAY = 2;
   localparam int COMBINE_LATENCY = SLICE_CMB_LATENCY;
   localparam int COMBINE_LATENCY_LIMIT = 8;
@@ -614,12 +618,12 @@ module rrc_spine
 
   assert property (@(posedge clk) COMBINE_LATENCY <= COMBINE_LATENCY_LIMIT);
 
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) south_llr_valid == combine_expected[ARRIVAL_DELAY-1]);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || rst_n !== 1'b1) south_llr_valid == combine_expected[ARRIVAL_DELAY-1]);
 
   for (genvar s = 0; s < SLICES; s++) begin : g_latency_check
-    assert property (@(posedge clk) disable iff (core_reset !== 1'b0) slice_seq_valid[s] == slice_seq_valid[0]);
-    assert property (@(posedge clk) disable iff (core_reset !== 1'b0) side_llr_valid[s] == combine_expected[ARRIVAL_DELAY-2]);
-    assert property (@(posedge clk) disable iff (core_reset !== 1'b0) side_prior_valid[s] == side_prior_valid[0]);
+    assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || rst_n !== 1'b1) slice_seq_valid[s] == slice_seq_valid[0]);
+    assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || rst_n !== 1'b1) side_llr_valid[s] == combine_expected[ARRIVAL_DELAY-2]);
+    assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || rst_n !== 1'b1) side_prior_valid[s] == side_prior_valid[0]);
   end
 
 endmodule

@@ -248,6 +248,7 @@ module rrc_top
     .clk(clk),
     .scan_en(scan_en),
     .core_reset(core_reset),
+    .rst_n(rst_n),
     .det_llr_valid(det_llr_valid),
     .det_llr_ready(det_llr_ready),
     .det_llr_data(det_llr_data),
