@@ -38,8 +38,8 @@ TOP_VIEW_FILES = $(foreach view,rrc_slice.lef rrc_slice_slow.lib rrc_slice_typic
 # corner, each written in a session of its own, and its GDS.
 TOP_SLICE_DIR ?= $(BUILD_DIR)/rrc_slice
 
-.PHONY: synth-top cells-top views-top floorplan-top place-top cts-top grt-top route-top early-top \
-  check-floorplan-top picture-top equivalence-top ci-top clean-top
+.PHONY: synth-top cells-top views-top floorplan-top place-top cts-top grt-top route-top signoff-top budgets-top early-top \
+  check-floorplan-top picture-top picture-route-top equivalence-top ci-top clean-top
 
 # synthesis
 synth-top: $(TOP_BUILD)/synth.v
@@ -131,6 +131,33 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds &: $(TOP_RESU
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 
 route-top: $(TOP_BUILD)/final.def
+
+# sign-off of the routed top, every check
+# Its reports go to build/signoff/rrc_top, where flat timing reads the final
+# netlist and parasitics, only when the top is built in build/ itself.
+TOP_SIGNOFF_ARGS ?=
+signoff-top: $(TOP_BUILD)/final.def
+	signoff run signoff/rrc_top.toml -D build=$(BUILD_DIR) -D slice=$(TOP_SLICE_DIR) -j $(THREADS) \
+	  $(if $(filter build,$(BUILD_DIR)),,--out $(abspath $(TOP_BUILD))/signoff) $(TOP_SIGNOFF_ARGS) \
+	  > $(TOP_BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(TOP_BUILD)/signoff.log; exit $$status
+
+# slice port budgets in place, from the netlists and parasitics of flat timing
+budget_session = LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(1))" TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+  SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) TOP_SPEF=$(abspath $(call flat_top_spef,$(1))) \
+  SLICE_SPEF=$(abspath $(call flat_slice_spef,$(1))) SDC=$(abspath constraints/rrc_top.func.sdc) MODE=func \
+  CORNER_NAME=$(1) REPORT=$(abspath $(FLAT_DIR))/budgets_$(1).rpt $(CHECK_PNR) flow/rrc_top/slice_budgets.tcl \
+  > $(FLAT_DIR)/budgets_$(1).log 2>&1 || { tail -20 $(FLAT_DIR)/budgets_$(1).log; exit 1; };
+
+budgets-top: $(FLAT_INPUTS)
+	mkdir -p $(FLAT_DIR)
+	$(foreach corner,slow fast,$(call budget_session,$(corner)))
+	grep -h "^budget" $(FLAT_DIR)/budgets_slow.rpt $(FLAT_DIR)/budgets_fast.rpt | sort -k4,4 -k3,3 -k2,2
+
+picture-route-top: $(TOP_BUILD)/final.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PNG=$(abspath doc/images/rrc_top_route.png) \
+	  LEFS="$(TOP_LAYOUT_LEFS) $(TOP_VIEWS)/rrc_slice.lef" WIRES=1 WIDTH=300 \
+	  openroad -no_init -exit flow/scripts/picture.tcl > $(TOP_BUILD)/picture_route.log 2>&1
 
 # placed views for the checks, the picture and sign-off's early run
 $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v: $(TOP_RESULTS)/3_place.odb
