@@ -20,3 +20,4 @@ slice_route_02,rrc_slice,0002ed9,sign-off timing (routed),+31.6,0,+10.5,0,0,,54.
 slice_signoff_00,rrc_slice,0002ed9,sign-off (routed),+31.6,0,+10.5,0,0,1380,54.5,slice_signoff_01.rst
 slice_signoff_01,rrc_slice,0002ed9,sign-off (routed),+31.7,0,+10.5,0,0,1380,54.5,slice_signoff_01.rst
 slice_checks_01,rrc_slice,0002ed9,own checks (insertion delay 267.7 ps and SLVT 0%),,,,,,,,slice_checks_01.rst
+slice_signoff_02,rrc_slice,0002ed9,sign-off (routed) SIGNOFF PASS,+31.7,0,+10.5,0,0,1380,54.5,slice_signoff_02.rst
