@@ -48,6 +48,7 @@ include $(wildcard tools/*.mk)
 -include flow/rrc_top/rrc_top.mk
 include checks.mk
 include ci.mk
+include release.mk
 
 # slice flow
 # The flow starts from the project's netlist, and each stage is called by its
