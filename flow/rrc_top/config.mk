@@ -55,6 +55,12 @@ export MACRO_ROWS_HALO_Y = 0.54
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export M7_STRAP_PITCH = 10.8
+export M7_STRAP_WIDTH = 0.544
+# M8 at half the pitch of M9 carries the slices' current (65 mW each) from the
+# M7 straps to the bumps' M9 straps: the drop at the slices fell from 7.4% to
+# 6.3% on VDD and from 7.0% to 4.3% on VSS. Wider M7 straps took it further
+# but quadrupled the overflow at global routing.
+export M8_PITCH = 10.8
 export MESH_PITCH = 21.6
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 

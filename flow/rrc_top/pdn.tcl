@@ -20,13 +20,13 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # which are the feed points of the slice's own drop analysis. The straps stay off
 # the track snap, which would break that symmetry.
 set m7_pitch $::env(M7_STRAP_PITCH)
-set m7_width 0.544
+set m7_width $::env(M7_STRAP_WIDTH)
 set half [expr {$m7_pitch / 2}]
 set from_core [rrc_top::microns [expr {$rrc_top::spine_centre - [$rrc_top::core xMin]}]]
 set m7_offset [expr {$from_core - floor($from_core / $half) * $half}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$half - $m7_width}] -pitch $m7_pitch \
   -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(MESH_PITCH) -offset 4.0 -snap_to_grid
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(M8_PITCH) -offset 4.0 -snap_to_grid
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(MESH_PITCH) -offset 4.0 -snap_to_grid
 add_pdn_connect -grid top -layers {M1 M2}
 # The default via arrays break the cut spacing of V6 and V8.

@@ -84,7 +84,7 @@ floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEW_FILES)
 # The flow does not see its hooks change, so each stage clears its own results
 # and those after it when a hook of that stage changes. Every stage's output goes
 # to a log of its own, whose tail is shown when the stage fails.
-top_flow = $(TOP_FLOW) $(2) > $(TOP_BUILD)/flow_$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/flow_$(1).log; exit 1; }
+top_flow = $(TOP_FLOW) $(2) > $(abspath $(TOP_BUILD))/flow_$(1).log 2>&1 || { tail -30 $(abspath $(TOP_BUILD))/flow_$(1).log; exit 1; }
 top_clear = rm -f $(foreach stage,$(1),$(TOP_RESULTS)/$(stage)_*)
 TOP_PLACE_HOOKS = $(addprefix flow/rrc_top/,config.mk outline.py geometry.tcl dont_use.tcl pins.tcl slices.tcl \
   pdn.tcl scan_swap.tcl scan_stitch.tcl place_repair.tcl wire_rc.tcl layer_rc.tcl) $(TOP_TOOL_SETTINGS)
