@@ -31,7 +31,7 @@ name = "rrc_slice"
 lef = "$slice/rrc_slice.lef"
 gds = "$slice/final.gds"
 lib = { slow = "$slice/rrc_slice_slow.lib", typical = "$slice/rrc_slice_typical.lib", fast = "$slice/rrc_slice_fast.lib" }
-report = "$slice_signoff"
+report = "$slice_signoff/report.json"
 
 [[crossing]]
 scheme = "reset"
