@@ -3,9 +3,11 @@
 # delay. The slice branch and the cfg_clk tree are delayed, a buffer at a time,
 # until the mean arrival of their registers meets that of the top's own clk
 # registers. Arrivals are read at the slow corner without the derates, as the
-# clock tree report reads them, on the wires of a trial global route: estimates
-# from the placement put the slice pins 23 ps later and the top's registers 20
-# ps earlier than the routes do.
+# clock tree report reads them, on the wires of a trial global route. Against
+# the extraction of the routed top, those routes put the top's register tree
+# 30 ps later, relative to the slice branch and the small cfg_clk tree (31 and
+# 30 ps in two builds), and placement estimates 15 ps earlier. Both therefore
+# aim at the routes' mean less CLOCK_ROUTE_LEAD.
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] route_layers.tcl]
 set block $rrc_top::block
@@ -34,30 +36,50 @@ proc slice_mean {names} {
 }
 
 # Puts buffers in front of the loads, each new one next to them, until the
-# measure lies within half a buffer's delay of the target.
+# measure lies within half a buffer's delay of the target. A buffer that
+# overshoots the target by more than it stood short is taken out again.
 proc delay_until {loads location measure target} {
   set added 0
-  set step 0.0
   set now [{*}$measure]
-  while {$target - $now > $step / 2} {
+  while {$now < $target} {
     if {$added == $::env(CLOCK_DELAY_MOST)} {
       utl::warn FLW 952 "[llength $loads] clock loads still [format %.1f [expr {$target - $now}]] ps early after $added buffers"
       break
     }
     global_route -start_incremental
-    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $loads -location $location \
-      -buffer_name clk_delay -net_name clk_delay
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $loads \
+      -location $location -buffer_name clk_delay -net_name clk_delay]]
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     set before $now
     set now [{*}$measure]
-    set step [expr {$now - $before}]
+    if {$now - $target > $target - $before} {
+      global_route -start_incremental
+      take_out $buffer
+      global_route -end_incremental -allow_congestion
+      estimate_parasitics -global_routing
+      set now [{*}$measure]
+      break
+    }
     incr added
   }
   return $added
 }
 
-set target [register_mean clk]
+# the buffer's loads back on its input net, the buffer and its own net gone
+proc take_out {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set target [expr {[register_mean clk] - $::env(CLOCK_ROUTE_LEAD)}]
 
 # slice branch
 foreach {pair names} {upper {u_slice0 u_slice2} lower {u_slice1 u_slice3}} {
@@ -66,7 +88,7 @@ foreach {pair names} {upper {u_slice0 u_slice2} lower {u_slice1 u_slice3}} {
   set location [list [rrc_top::microns [$box xMin]] [rrc_top::microns [$box yMin]]]
   set before [slice_mean $names]
   set added [delay_until [get_pins [get_full_name $driver]/A] $location [list slice_mean $names] $target]
-  puts [format "slices %s: registers at %.1f ps, %d buffers, now %.1f against %.1f of the top's registers" \
+  puts [format "slices %s: registers at %.1f ps, %d buffers, now %.1f for a target of %.1f" \
     [join $names {, }] $before $added [slice_mean $names] $target]
 }
 
@@ -81,5 +103,5 @@ set location [list [rrc_top::microns [expr {[$rrc_top::core xMin] + [rrc_top::db
   [rrc_top::microns [$port_box yMin]]]
 set before [register_mean cfg_clk]
 set added [delay_until $loads $location {register_mean cfg_clk} $target]
-puts [format "cfg_clk: registers at %.1f ps, %d buffers, now %.1f against %.1f" $before $added \
+puts [format "cfg_clk: registers at %.1f ps, %d buffers, now %.1f for a target of %.1f" $before $added \
   [register_mean cfg_clk] $target]

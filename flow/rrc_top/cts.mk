@@ -22,6 +22,7 @@ export CLOCK_DELAY_MOST = 30
 # Mean insertion delay from the slice's clock pin to its registers at the slow
 # corner, from flat timing of the routed slice in place (210 ps).
 export SLICE_CLOCK_INSERTION = 210
+export CLOCK_ROUTE_LEAD = 30
 
 # Clock wires are estimated on M5, which has 19 ohm/um against the platform's
 # 51 for clock wires.
