@@ -205,6 +205,9 @@ module rrc_tb;
   bit llr_hold;
   logic [DEC_LLR_W-1:0] llr_held_data;
 
+  // set by a core reset, cleared when the next command's address is taken
+  bit streams_quiet;
+
   // helpers
 
   task automatic fail(input string message);
@@ -439,10 +442,17 @@ module rrc_tb;
       clear_core_model();
       prior_hold = 1'b0;
       llr_hold = 1'b0;
+      streams_quiet = 1'b1;
     end else if (checks_on) begin
       if ($isunknown({det_llr_ready, det_prior_valid, dec_llr_valid, dec_app_ready})) begin
         fail($sformatf("unknown stream control: det_llr_ready %b det_prior_valid %b dec_llr_valid %b dec_app_ready %b",
                        det_llr_ready, det_prior_valid, dec_llr_valid, dec_app_ready));
+      end
+
+      // idle from a core reset to the next command
+      if (streams_quiet && {det_llr_ready, det_prior_valid, dec_llr_valid, dec_app_ready} !== 4'b0000) begin
+        fail($sformatf("stream active between a core reset and the next command: ready and valids %b",
+                       {det_llr_ready, det_prior_valid, dec_llr_valid, dec_app_ready}));
       end
 
       // held outputs
@@ -603,6 +613,7 @@ module rrc_tb;
       if (axi_awvalid && axi_awready === 1'b1) begin
         aw_held = 1'b1;
         address_taken_cycle = cfg_cycle;
+        if (axi_awaddr == REG_COMMAND) streams_quiet = 1'b0;
       end
       if (axi_wvalid && axi_wready === 1'b1) w_held = 1'b1;
       ar_taken = axi_arvalid && axi_arready === 1'b1;
@@ -1314,6 +1325,12 @@ module rrc_tb;
     end
     vector_mode = 1'b0;
     check_registers("end of retry");
+
+    // a minimum core reset in a combine and in the priors, then the passes again
+    new_codeword();
+    run({29'd0, OP_NEW_SECTOR});
+    short_reset_in_pass(OP_COMBINE);
+    short_reset_in_pass(OP_CAPTURE);
   endtask
 
   task automatic test_workload();
@@ -1354,6 +1371,71 @@ module rrc_tb;
         else pulse_config_reset(low_cycles);
       end
     join_none
+  endtask
+
+  // Drops rst_n for exactly two clk periods from a random point of the cycle, kept 30 ps clear of the
+  // rising edge so that exactly two edges see it low.
+  task automatic short_core_reset();
+    int period_ps;
+    int edge_ps;
+    int offset_ps;
+    period_ps = int'(period_ns * 1000.0);
+    edge_ps = period_ps - int'($floor(period_ns * 500.0));
+    do offset_ps = int'($urandom_range(period_ps - 1)); while (offset_ps > edge_ps - 30 && offset_ps < edge_ps + 30);
+    @(negedge clk);
+    #(offset_ps * 1ps);
+    rst_n = 1'b0;
+    #(2.0 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // waits until a pass has reached a beat and up to seven cycles more, then pulses a minimum core reset
+  task automatic short_reset_at_beat(input int op, input int beat);
+    fork
+      begin
+        case (op)
+          OP_CAPTURE: while (det_count < beat) @(negedge clk);
+          OP_COMBINE: while (llr_count < beat) @(negedge clk);
+          OP_EXTRINSIC: while (app_count < beat) @(negedge clk);
+          default: ;
+        endcase
+        wait_cycles($urandom_range(7));
+        short_core_reset();
+      end
+    join_none
+  endtask
+
+  // a minimum core reset in mid-pass, then the commands that follow must give exact results
+  task automatic short_reset_in_pass(input int op);
+    bit accepted;
+    bit completed;
+    int beat;
+    logic [31:0] command;
+
+    // set-up
+    if (!slot_valid[0]) capture(0, 1);
+    if (op == OP_EXTRINSIC || (op == OP_CAPTURE && !prior_valid)) run({29'd0, OP_COMBINE});
+    if (op == OP_CAPTURE && !prior_valid) extrinsic(1);
+    if (op == OP_EXTRINSIC) push_app(1);
+    if (op == OP_CAPTURE) push_read(1, 2);
+
+    // pass and reset
+    command = op == OP_CAPTURE ? {26'd0, 2'd2, 4'(OP_CAPTURE)} : {29'd0, 3'(op)};
+    beat = op == OP_CAPTURE ? $urandom_range(2200, 20) : $urandom_range(740, 20);
+    $display("core reset: two cycles long in command %h at beat %0d", command, beat);
+    issue(command, accepted);
+    if (!accepted) fail($sformatf("command %h refused ahead of a short core reset", command));
+    short_reset_at_beat(op, beat);
+    finish(completed);
+    if (completed) fail($sformatf("command %h completed through a short core reset", command));
+    flush_sources();
+    wait_core_reset_end();
+
+    // the same data path again, from a fresh capture to the priors
+    capture(0, 1);
+    run({29'd0, OP_COMBINE});
+    extrinsic(1);
+    capture(1, 1);
   endtask
 
   task automatic test_backpressure();
@@ -1495,6 +1577,11 @@ module rrc_tb;
       wait_core_reset_end();
       check_registers("after a core reset around a short command");
     end
+
+    // minimum resets in the decoder streams and the prior stream
+    short_reset_in_pass(OP_COMBINE);
+    short_reset_in_pass(OP_EXTRINSIC);
+    short_reset_in_pass(OP_CAPTURE);
     all_flows(FLOW_STEADY);
   endtask
 
@@ -1899,7 +1986,7 @@ module rrc_tb;
     max_errors = 20;
     void'($value$plusargs("max_errors=%d", max_errors));
     checks_on = 1'b0;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 120000;
     det_llr_valid = 1'b0;
     det_llr_data = '0;
     dec_app_valid = 1'b0;
@@ -1929,6 +2016,7 @@ module rrc_tb;
     address_taken_cycle = -1;
     prior_hold = 1'b0;
     llr_hold = 1'b0;
+    streams_quiet = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     vector_mode = 1'b0;
