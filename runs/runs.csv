@@ -21,3 +21,7 @@ slice_signoff_00,rrc_slice,0002ed9,sign-off (routed),+31.6,0,+10.5,0,0,1380,54.5
 slice_signoff_01,rrc_slice,0002ed9,sign-off (routed),+31.7,0,+10.5,0,0,1380,54.5,slice_signoff_01.rst
 slice_checks_01,rrc_slice,0002ed9,own checks (insertion delay 267.7 ps and SLVT 0%),,,,,,,,slice_checks_01.rst
 slice_signoff_02,rrc_slice,0002ed9,sign-off (routed) SIGNOFF PASS,+31.7,0,+10.5,0,0,1380,54.5,slice_signoff_02.rst
+function_02a,rrc_slice,b3a0705,mutants before the short core resets (all 29 of 30; control 16 of 20),,,,,,,,function_02.rst
+function_02b,rrc_slice,b3a0705,mutants with the short core resets (all 29 of 30; control 17 of 20),,,,,,,,function_02.rst
+function_02c,rrc_top,b3a0705,mutants before the short core resets (all 28 of 30; control 20 of 20),,,,,,,,function_02.rst
+function_02d,rrc_top,b3a0705,function checks (lines and branches 100%; all 28 of 30; control 20 of 20),,,,,,,,function_02.rst
