@@ -21,6 +21,13 @@ slice_signoff_00,rrc_slice,0002ed9,sign-off (routed),+31.6,0,+10.5,0,0,1380,54.5
 slice_signoff_01,rrc_slice,0002ed9,sign-off (routed),+31.7,0,+10.5,0,0,1380,54.5,slice_signoff_01.rst
 slice_checks_01,rrc_slice,0002ed9,own checks (insertion delay 267.7 ps and SLVT 0%),,,,,,,,slice_checks_01.rst
 slice_signoff_02,rrc_slice,0002ed9,sign-off (routed) SIGNOFF PASS,+31.7,0,+10.5,0,0,1380,54.5,slice_signoff_02.rst
+top_cts_00a,rrc_top,36330ce,clock tree (own trunk; one call of the tree builder),,,,,,,,top_cts_01.rst
+top_cts_00b,rrc_top,36330ce,clock tree (two calls; LVT buffers; slices balanced),-4.4,,,,,,,top_cts_01.rst
+top_cts_01,rrc_top,36330ce,clock tree and repair (clock gate copies; chains by gate),+9.6,0,+10.0,,,4347,88,top_cts_01.rst
+top_grt_00a,rrc_top,36330ce,global route and repair (crosstalk buffers at the slices),,,,1233,,,88,top_route_01.rst
+top_grt_00b,rrc_top,36330ce,global route and repair (pins spread over the south edge),+18.7,0,,1008,,,88,top_route_01.rst
+top_route_01,rrc_top,36330ce,detailed route and sign-off timing,+16.9,0,+9.3,42,0,4349,88,top_route_01.rst
+top_route_02,rrc_top,36330ce,detailed route (slice hand-off),+12.6,0,,56,0,4369,88,top_route_01.rst
 function_02a,rrc_slice,b3a0705,mutants before the short core resets (all 29 of 30; control 16 of 20),,,,,,,,function_02.rst
 function_02b,rrc_slice,b3a0705,mutants with the short core resets (all 29 of 30; control 17 of 20),,,,,,,,function_02.rst
 function_02c,rrc_top,b3a0705,mutants before the short core resets (all 28 of 30; control 20 of 20),,,,,,,,function_02.rst
