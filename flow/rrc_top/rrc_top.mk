@@ -32,6 +32,17 @@ TOP_EQUIV = $(firstword $(realpath $(TOP_BUILD)) $(abspath $(TOP_BUILD)))/equiva
 TOP_PNR = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 TOP_VIEW_FILES = $(foreach view,rrc_slice.lef rrc_slice_slow.lib rrc_slice_typical.lib rrc_slice_fast.lib rrc_slice.gds,\
   $(TOP_VIEWS)/$(view))
+TOP_STAMPS = $(TOP_BUILD)/stamps
+
+# content stamps
+# A stage is redone when the content of its inputs or its settings changes, not
+# their dates, which a checkout changes too. Each stamp holds a hash of both and
+# is written again only when that hash changes.
+ifndef content_stamp
+content_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+endif
 
 # routed slice
 # The top is built on the slice's hand-off: its abstract, one timing view per
@@ -44,22 +55,33 @@ TOP_SLICE_DIR ?= $(BUILD_DIR)/rrc_slice
 # synthesis
 synth-top: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl tools/top.mk
+$(TOP_STAMPS)/synth: FORCE
+	@$(call content_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl tools/top.mk,$(TOP_SLOW_LIBS))
+
+$(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth
 	$(top-synthesize)
+
+# The netlist is compared by content too, since synthesis can give the same
+# netlist again.
+$(TOP_STAMPS)/netlist: $(TOP_BUILD)/synth.v FORCE
+	@$(call content_stamp,$(TOP_BUILD)/synth.v $(TOP_SDC),)
 
 cells-top: $(TOP_BUILD)/synth.v
 	$(PYTHON) flow/rrc_top/unit_cells.py $< $(foreach lef,$(TOP_LAYOUT_LEFS),--lef $(lef)) | tee $(TOP_BUILD)/synth/units.txt
 
 # slice views
-# Copies of the slice's hand-off, so that a rebuilt slice is noticed and a run
-# keeps the views it started with.
-$(TOP_VIEWS)/rrc_slice.gds: $(TOP_SLICE_DIR)/final.gds
-	mkdir -p $(TOP_VIEWS)
-	cp $< $@
+# Copies of the slice's hand-off, so that a rebuilt slice is noticed by its
+# content and a run keeps the views it started with.
+TOP_SLICE_FILES = $(foreach view,rrc_slice.lef rrc_slice_slow.lib rrc_slice_typical.lib rrc_slice_fast.lib final.gds,\
+  $(TOP_SLICE_DIR)/$(view))
 
-$(TOP_VIEWS)/rrc_slice%: $(TOP_SLICE_DIR)/rrc_slice%
+$(TOP_STAMPS)/views: $(TOP_SLICE_FILES) FORCE
+	@$(call content_stamp,$(TOP_SLICE_FILES),)
+
+$(TOP_VIEW_FILES) &: $(TOP_STAMPS)/views
 	mkdir -p $(TOP_VIEWS)
-	cp $< $@
+	$(foreach view,rrc_slice.lef rrc_slice_slow.lib rrc_slice_typical.lib rrc_slice_fast.lib,cp $(TOP_SLICE_DIR)/$(view) $(TOP_VIEWS)/$(view);)
+	cp $(TOP_SLICE_DIR)/final.gds $(TOP_VIEWS)/rrc_slice.gds
 
 views-top: $(TOP_VIEW_FILES)
 
@@ -71,7 +93,7 @@ TOP_FLOW = cd $(TOP_WORK) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TO
   SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD)/synth.v) SLICE_VIEWS=$(TOP_VIEWS) TOOL_SETTINGS=$(TOP_TOOL_SETTINGS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/netlist
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth.v $@
@@ -91,14 +113,23 @@ TOP_PLACE_HOOKS = $(addprefix flow/rrc_top/,config.mk outline.py geometry.tcl do
 TOP_CTS_HOOKS = $(addprefix flow/rrc_top/,cts.mk clock_trunk.tcl clock_balance.tcl post_cts.tcl route_layers.tcl)
 TOP_ROUTE_HOOKS = $(addprefix flow/rrc_top/,route.mk)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLACE_HOOKS) $(TOP_VIEW_FILES)
+$(TOP_STAMPS)/place: FORCE
+	@$(call content_stamp,$(TOP_PLACE_HOOKS),$(PLATFORM_DIR))
+
+$(TOP_STAMPS)/cts: FORCE
+	@$(call content_stamp,$(TOP_CTS_HOOKS),)
+
+$(TOP_STAMPS)/route: FORCE
+	@$(call content_stamp,$(TOP_ROUTE_HOOKS),)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/place $(TOP_VIEW_FILES)
 	$(call top_clear,2 3 4 5 6)
 	$(call top_flow,place,$@ $(TOP_RESULTS)/3_place.sdc)
 
 # clock tree, with setup and hold repair at both corners
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 	$(call top_clear,4 5 6)
 	$(call top_flow,cts,do-cts)
 	@grep "^slices\|^cfg_clk:\|^worst slack" $(TOP_BUILD)/flow_cts.log
@@ -108,7 +139,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS)
 # its time.
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_HOOKS)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	$(call top_clear,5 6)
 	$(call top_flow,grt,do-5_1_grt)
 	@grep "GRT-9038\|GRT-0018\|FLW-0009" $(TOP_BUILD)/flow_grt.log | tail -3
