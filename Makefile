@@ -31,7 +31,7 @@ slice_corner_typical = TT
 slice_corner_fast = FF
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice handoff-slice \
-  ci-slice checks-slice early-slice check-floorplan-slice clock-latency-slice slvt-slice signoff-slice \
+  ci-slice checks-slice early-slice check-floorplan-slice clock-latency-slice slvt-slice signoff-slice power-sources-slice \
   picture-slice picture-route-slice clean-slice FORCE
 all: place-slice
 
@@ -195,8 +195,16 @@ handoff-slice: $(SLICE_HANDOFF)
 # would add it to the slice's clock pin.
 SLICE_VIEWS_DROP = -e set_driving_cell -e "set_load .* clk"
 
+# The top's M7 supply straps cross the slice at these distances from its left
+# edge (um), in every placement. The abstract's supply pins are cut there, and
+# the slice's own drop analysis is fed there (scripts/power_sources.py).
+SLICE_FEED_PITCH = 10.8
+SLICE_FEED_VDD = 4.536
+SLICE_FEED_VSS = 9.936
+SLICE_FEED = FEED_PITCH=$(SLICE_FEED_PITCH) FEED_VDD=$(SLICE_FEED_VDD) FEED_VSS=$(SLICE_FEED_VSS)
+
 $(SLICE_STAMPS)/views: FORCE
-	@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/views.tcl,$(SLICE_VIEWS_DROP))
+	@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/views.tcl flow/rrc_slice/abstract.tcl,$(SLICE_VIEWS_DROP) $(SLICE_FEED))
 
 $(SLICE_VIEWS)/rrc_slice.sdc: $(SLICE_STAMPS)/views
 	mkdir -p $(SLICE_VIEWS)
@@ -209,7 +217,7 @@ $(SLICE_BUILD)/rrc_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/rrc_
 
 $(SLICE_BUILD)/rrc_slice.lef: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/views
 	mkdir -p $(SLICE_VIEWS)
-	DESIGN_ODB=$(SLICE_RESULTS)/6_final.odb OUT=$(abspath $@) \
+	DESIGN_ODB=$(SLICE_RESULTS)/6_final.odb OUT=$(abspath $@) $(SLICE_FEED) \
 	  $(SLICE_PNR) flow/rrc_slice/abstract.tcl > $(SLICE_VIEWS)/abstract.log 2>&1 \
 	  || { tail -20 $(SLICE_VIEWS)/abstract.log; exit 1; }
 
@@ -245,6 +253,11 @@ clock-latency-slice: $(SLICE_BUILD)/final.def
 	  CORNER_NAME=$(corner) LIMIT=$(SLICE_LATENCY_LIMIT) openroad -no_init -exit scripts/check_clock_latency.tcl \
 	  > $(call slice_latency_log,$(corner)) 2>&1; status=$$?; grep "^insertion\|^FAIL" $(call slice_latency_log,$(corner)); \
 	  [ $$status -eq 0 ] || exit 1;)
+
+# the feed points of signoff/rrc_slice.toml's [power] table
+power-sources-slice: $(SLICE_BUILD)/final.def
+	@$(PYTHON) scripts/power_sources.py --def $< --pitch $(SLICE_FEED_PITCH) \
+	  --feed VDD=$(SLICE_FEED_VDD) --feed VSS=$(SLICE_FEED_VSS)
 
 slvt-slice: $(SLICE_BUILD)/final.def
 	$(PYTHON) scripts/check_vt_share.py --def $(SLICE_BUILD)/final.def --flavour SL --max $(SLICE_SLVT_LIMIT)

@@ -29,33 +29,34 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # IR drop
-# The top's M7 straps (10.8 um pitch, 0.544 um wide, VDD then VSS 1.024 um
-# apart) cross every M6 supply strap of the slice. The slice is fed only where
-# they cross, as placed in R0 at the left edge of the top's core.
+# The top's M7 straps (10.8 um pitch, VDD and VSS 5.4 um apart) cross every M6
+# supply strap of the slice at the same places in each of its four placements.
+# The slice is fed only there (make power-sources-slice).
 [power]
+# written by scripts/power_sources.py from the routed slice, pitch 10.8 um
 sources.VDD = [
-  ["M6", 2.272, 10.512], ["M6", 13.072, 10.512], ["M6", 23.872, 10.512], ["M6", 34.672, 10.512], ["M6", 45.472, 10.512], ["M6", 56.272, 10.512], ["M6", 67.072, 10.512], ["M6", 77.872, 10.512], ["M6", 88.672, 10.512], ["M6", 99.472, 10.512],
-  ["M6", 2.272, 27.792], ["M6", 13.072, 27.792], ["M6", 23.872, 27.792], ["M6", 34.672, 27.792], ["M6", 45.472, 27.792], ["M6", 56.272, 27.792], ["M6", 67.072, 27.792], ["M6", 77.872, 27.792], ["M6", 88.672, 27.792], ["M6", 99.472, 27.792],
-  ["M6", 2.272, 45.072], ["M6", 13.072, 45.072], ["M6", 23.872, 45.072], ["M6", 34.672, 45.072], ["M6", 45.472, 45.072], ["M6", 56.272, 45.072], ["M6", 67.072, 45.072], ["M6", 77.872, 45.072], ["M6", 88.672, 45.072], ["M6", 99.472, 45.072],
-  ["M6", 2.272, 62.352], ["M6", 13.072, 62.352], ["M6", 23.872, 62.352], ["M6", 34.672, 62.352], ["M6", 45.472, 62.352], ["M6", 56.272, 62.352], ["M6", 67.072, 62.352], ["M6", 77.872, 62.352], ["M6", 88.672, 62.352], ["M6", 99.472, 62.352],
-  ["M6", 2.272, 79.632], ["M6", 13.072, 79.632], ["M6", 23.872, 79.632], ["M6", 34.672, 79.632], ["M6", 45.472, 79.632], ["M6", 56.272, 79.632], ["M6", 67.072, 79.632], ["M6", 77.872, 79.632], ["M6", 88.672, 79.632], ["M6", 99.472, 79.632],
-  ["M6", 2.272, 96.912], ["M6", 13.072, 96.912], ["M6", 23.872, 96.912], ["M6", 34.672, 96.912], ["M6", 45.472, 96.912], ["M6", 56.272, 96.912], ["M6", 67.072, 96.912], ["M6", 77.872, 96.912], ["M6", 88.672, 96.912], ["M6", 99.472, 96.912],
-  ["M6", 2.272, 114.192], ["M6", 13.072, 114.192], ["M6", 23.872, 114.192], ["M6", 34.672, 114.192], ["M6", 45.472, 114.192], ["M6", 56.272, 114.192], ["M6", 67.072, 114.192], ["M6", 77.872, 114.192], ["M6", 88.672, 114.192], ["M6", 99.472, 114.192],
-  ["M6", 2.272, 131.472], ["M6", 13.072, 131.472], ["M6", 23.872, 131.472], ["M6", 34.672, 131.472], ["M6", 45.472, 131.472], ["M6", 56.272, 131.472], ["M6", 67.072, 131.472], ["M6", 77.872, 131.472], ["M6", 88.672, 131.472], ["M6", 99.472, 131.472],
-  ["M6", 2.272, 148.752], ["M6", 13.072, 148.752], ["M6", 23.872, 148.752], ["M6", 34.672, 148.752], ["M6", 45.472, 148.752], ["M6", 56.272, 148.752], ["M6", 67.072, 148.752], ["M6", 77.872, 148.752], ["M6", 88.672, 148.752], ["M6", 99.472, 148.752],
-  ["M6", 2.272, 166.032], ["M6", 13.072, 166.032], ["M6", 23.872, 166.032], ["M6", 34.672, 166.032], ["M6", 45.472, 166.032], ["M6", 56.272, 166.032], ["M6", 67.072, 166.032], ["M6", 77.872, 166.032], ["M6", 88.672, 166.032], ["M6", 99.472, 166.032],
+  ["M6", 4.536, 10.512], ["M6", 15.336, 10.512], ["M6", 26.136, 10.512], ["M6", 36.936, 10.512], ["M6", 47.736, 10.512], ["M6", 58.536, 10.512], ["M6", 69.336, 10.512], ["M6", 80.136, 10.512], ["M6", 90.936, 10.512], ["M6", 101.736, 10.512],
+  ["M6", 4.536, 27.792], ["M6", 15.336, 27.792], ["M6", 26.136, 27.792], ["M6", 36.936, 27.792], ["M6", 47.736, 27.792], ["M6", 58.536, 27.792], ["M6", 69.336, 27.792], ["M6", 80.136, 27.792], ["M6", 90.936, 27.792], ["M6", 101.736, 27.792],
+  ["M6", 4.536, 45.072], ["M6", 15.336, 45.072], ["M6", 26.136, 45.072], ["M6", 36.936, 45.072], ["M6", 47.736, 45.072], ["M6", 58.536, 45.072], ["M6", 69.336, 45.072], ["M6", 80.136, 45.072], ["M6", 90.936, 45.072], ["M6", 101.736, 45.072],
+  ["M6", 4.536, 62.352], ["M6", 15.336, 62.352], ["M6", 26.136, 62.352], ["M6", 36.936, 62.352], ["M6", 47.736, 62.352], ["M6", 58.536, 62.352], ["M6", 69.336, 62.352], ["M6", 80.136, 62.352], ["M6", 90.936, 62.352], ["M6", 101.736, 62.352],
+  ["M6", 4.536, 79.632], ["M6", 15.336, 79.632], ["M6", 26.136, 79.632], ["M6", 36.936, 79.632], ["M6", 47.736, 79.632], ["M6", 58.536, 79.632], ["M6", 69.336, 79.632], ["M6", 80.136, 79.632], ["M6", 90.936, 79.632], ["M6", 101.736, 79.632],
+  ["M6", 4.536, 96.912], ["M6", 15.336, 96.912], ["M6", 26.136, 96.912], ["M6", 36.936, 96.912], ["M6", 47.736, 96.912], ["M6", 58.536, 96.912], ["M6", 69.336, 96.912], ["M6", 80.136, 96.912], ["M6", 90.936, 96.912], ["M6", 101.736, 96.912],
+  ["M6", 4.536, 114.192], ["M6", 15.336, 114.192], ["M6", 26.136, 114.192], ["M6", 36.936, 114.192], ["M6", 47.736, 114.192], ["M6", 58.536, 114.192], ["M6", 69.336, 114.192], ["M6", 80.136, 114.192], ["M6", 90.936, 114.192], ["M6", 101.736, 114.192],
+  ["M6", 4.536, 131.472], ["M6", 15.336, 131.472], ["M6", 26.136, 131.472], ["M6", 36.936, 131.472], ["M6", 47.736, 131.472], ["M6", 58.536, 131.472], ["M6", 69.336, 131.472], ["M6", 80.136, 131.472], ["M6", 90.936, 131.472], ["M6", 101.736, 131.472],
+  ["M6", 4.536, 148.752], ["M6", 15.336, 148.752], ["M6", 26.136, 148.752], ["M6", 36.936, 148.752], ["M6", 47.736, 148.752], ["M6", 58.536, 148.752], ["M6", 69.336, 148.752], ["M6", 80.136, 148.752], ["M6", 90.936, 148.752], ["M6", 101.736, 148.752],
+  ["M6", 4.536, 166.032], ["M6", 15.336, 166.032], ["M6", 26.136, 166.032], ["M6", 36.936, 166.032], ["M6", 47.736, 166.032], ["M6", 58.536, 166.032], ["M6", 69.336, 166.032], ["M6", 80.136, 166.032], ["M6", 90.936, 166.032], ["M6", 101.736, 166.032],
 ]
 sources.VSS = [
-  ["M6", 3.296, 14.352], ["M6", 14.096, 14.352], ["M6", 24.896, 14.352], ["M6", 35.696, 14.352], ["M6", 46.496, 14.352], ["M6", 57.296, 14.352], ["M6", 68.096, 14.352], ["M6", 78.896, 14.352], ["M6", 89.696, 14.352], ["M6", 100.496, 14.352],
-  ["M6", 3.296, 31.632], ["M6", 14.096, 31.632], ["M6", 24.896, 31.632], ["M6", 35.696, 31.632], ["M6", 46.496, 31.632], ["M6", 57.296, 31.632], ["M6", 68.096, 31.632], ["M6", 78.896, 31.632], ["M6", 89.696, 31.632], ["M6", 100.496, 31.632],
-  ["M6", 3.296, 48.912], ["M6", 14.096, 48.912], ["M6", 24.896, 48.912], ["M6", 35.696, 48.912], ["M6", 46.496, 48.912], ["M6", 57.296, 48.912], ["M6", 68.096, 48.912], ["M6", 78.896, 48.912], ["M6", 89.696, 48.912], ["M6", 100.496, 48.912],
-  ["M6", 3.296, 66.192], ["M6", 14.096, 66.192], ["M6", 24.896, 66.192], ["M6", 35.696, 66.192], ["M6", 46.496, 66.192], ["M6", 57.296, 66.192], ["M6", 68.096, 66.192], ["M6", 78.896, 66.192], ["M6", 89.696, 66.192], ["M6", 100.496, 66.192],
-  ["M6", 3.296, 83.472], ["M6", 14.096, 83.472], ["M6", 24.896, 83.472], ["M6", 35.696, 83.472], ["M6", 46.496, 83.472], ["M6", 57.296, 83.472], ["M6", 68.096, 83.472], ["M6", 78.896, 83.472], ["M6", 89.696, 83.472], ["M6", 100.496, 83.472],
-  ["M6", 3.296, 100.752], ["M6", 14.096, 100.752], ["M6", 24.896, 100.752], ["M6", 35.696, 100.752], ["M6", 46.496, 100.752], ["M6", 57.296, 100.752], ["M6", 68.096, 100.752], ["M6", 78.896, 100.752], ["M6", 89.696, 100.752], ["M6", 100.496, 100.752],
-  ["M6", 3.296, 118.032], ["M6", 14.096, 118.032], ["M6", 24.896, 118.032], ["M6", 35.696, 118.032], ["M6", 46.496, 118.032], ["M6", 57.296, 118.032], ["M6", 68.096, 118.032], ["M6", 78.896, 118.032], ["M6", 89.696, 118.032], ["M6", 100.496, 118.032],
-  ["M6", 3.296, 135.312], ["M6", 14.096, 135.312], ["M6", 24.896, 135.312], ["M6", 35.696, 135.312], ["M6", 46.496, 135.312], ["M6", 57.296, 135.312], ["M6", 68.096, 135.312], ["M6", 78.896, 135.312], ["M6", 89.696, 135.312], ["M6", 100.496, 135.312],
-  ["M6", 3.296, 152.592], ["M6", 14.096, 152.592], ["M6", 24.896, 152.592], ["M6", 35.696, 152.592], ["M6", 46.496, 152.592], ["M6", 57.296, 152.592], ["M6", 68.096, 152.592], ["M6", 78.896, 152.592], ["M6", 89.696, 152.592], ["M6", 100.496, 152.592],
-  ["M6", 3.296, 169.872], ["M6", 14.096, 169.872], ["M6", 24.896, 169.872], ["M6", 35.696, 169.872], ["M6", 46.496, 169.872], ["M6", 57.296, 169.872], ["M6", 68.096, 169.872], ["M6", 78.896, 169.872], ["M6", 89.696, 169.872], ["M6", 100.496, 169.872],
+  ["M6", 9.936, 14.352], ["M6", 20.736, 14.352], ["M6", 31.536, 14.352], ["M6", 42.336, 14.352], ["M6", 53.136, 14.352], ["M6", 63.936, 14.352], ["M6", 74.736, 14.352], ["M6", 85.536, 14.352], ["M6", 96.336, 14.352],
+  ["M6", 9.936, 31.632], ["M6", 20.736, 31.632], ["M6", 31.536, 31.632], ["M6", 42.336, 31.632], ["M6", 53.136, 31.632], ["M6", 63.936, 31.632], ["M6", 74.736, 31.632], ["M6", 85.536, 31.632], ["M6", 96.336, 31.632],
+  ["M6", 9.936, 48.912], ["M6", 20.736, 48.912], ["M6", 31.536, 48.912], ["M6", 42.336, 48.912], ["M6", 53.136, 48.912], ["M6", 63.936, 48.912], ["M6", 74.736, 48.912], ["M6", 85.536, 48.912], ["M6", 96.336, 48.912],
+  ["M6", 9.936, 66.192], ["M6", 20.736, 66.192], ["M6", 31.536, 66.192], ["M6", 42.336, 66.192], ["M6", 53.136, 66.192], ["M6", 63.936, 66.192], ["M6", 74.736, 66.192], ["M6", 85.536, 66.192], ["M6", 96.336, 66.192],
+  ["M6", 9.936, 83.472], ["M6", 20.736, 83.472], ["M6", 31.536, 83.472], ["M6", 42.336, 83.472], ["M6", 53.136, 83.472], ["M6", 63.936, 83.472], ["M6", 74.736, 83.472], ["M6", 85.536, 83.472], ["M6", 96.336, 83.472],
+  ["M6", 9.936, 100.752], ["M6", 20.736, 100.752], ["M6", 31.536, 100.752], ["M6", 42.336, 100.752], ["M6", 53.136, 100.752], ["M6", 63.936, 100.752], ["M6", 74.736, 100.752], ["M6", 85.536, 100.752], ["M6", 96.336, 100.752],
+  ["M6", 9.936, 118.032], ["M6", 20.736, 118.032], ["M6", 31.536, 118.032], ["M6", 42.336, 118.032], ["M6", 53.136, 118.032], ["M6", 63.936, 118.032], ["M6", 74.736, 118.032], ["M6", 85.536, 118.032], ["M6", 96.336, 118.032],
+  ["M6", 9.936, 135.312], ["M6", 20.736, 135.312], ["M6", 31.536, 135.312], ["M6", 42.336, 135.312], ["M6", 53.136, 135.312], ["M6", 63.936, 135.312], ["M6", 74.736, 135.312], ["M6", 85.536, 135.312], ["M6", 96.336, 135.312],
+  ["M6", 9.936, 152.592], ["M6", 20.736, 152.592], ["M6", 31.536, 152.592], ["M6", 42.336, 152.592], ["M6", 53.136, 152.592], ["M6", 63.936, 152.592], ["M6", 74.736, 152.592], ["M6", 85.536, 152.592], ["M6", 96.336, 152.592],
+  ["M6", 9.936, 169.872], ["M6", 20.736, 169.872], ["M6", 31.536, 169.872], ["M6", 42.336, 169.872], ["M6", 53.136, 169.872], ["M6", 63.936, 169.872], ["M6", 74.736, 169.872], ["M6", 85.536, 169.872], ["M6", 96.336, 169.872],
 ]
 
 # slice port budgets: every port is registered inside, and 60% of the period belongs to the top

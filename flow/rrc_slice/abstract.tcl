@@ -58,6 +58,36 @@ foreach line $lines {
   if {$skip} continue
   lappend text $line
 }
+# supply straps cut at the top's feed points
+# The top's drop analysis puts a block's current at the middle of each of its
+# supply pin shapes. Each M6 strap is written as pieces that meet halfway
+# between the top's M7 straps of its net, so that every piece has one feed
+# point near its middle, as the slice's own drop analysis assumes.
+set pitch $::env(FEED_PITCH)
+set feeds [dict create VDD $::env(FEED_VDD) VSS $::env(FEED_VSS)]
+set lines $text
+set text {}
+set net {}
+foreach line $lines {
+  set words [string trim $line]
+  if {[regexp {^PIN (\S+)} $words -> name]} { set net $name }
+  if {[dict exists $feeds $net] && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $words -> x0 y0 x1 y1]} {
+    set cuts {}
+    for {set x [expr {[dict get $feeds $net] + $pitch}]} {$x < $x1} {set x [expr {$x + $pitch}]} {
+      set cut [expr {$x - $pitch / 2}]
+      if {$cut > $x0 && $cut < $x1} { lappend cuts $cut }
+    }
+    set start $x0
+    foreach cut [concat $cuts $x1] {
+      lappend text [format "        RECT %.3f %s %.3f %s ;" $start $y0 $cut $y1]
+      set start $cut
+    }
+    continue
+  }
+  if {$words eq "END $net"} { set net {} }
+  lappend text $line
+}
+
 set file [open $lef w]
 puts -nonewline $file [join $text "\n"]
 close $file
