@@ -63,7 +63,11 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $budget $sequencer_inputs
 set_input_delay {*}$outside -min 0 $sequencer_inputs
 set_output_delay {*}$outside -max $budget $decoder_outputs
-set_output_delay {*}$outside -min 0 $decoder_outputs
+set_output_delay {*}$outside -min 0 [get_ports cnt_count*]
+# The spine registers that take the lower copies' combined words stand beside
+# their pins, and flat timing of the assembly showed them needing the words held
+# up to 10 ps past the copy's mean clock arrival. The copies hold them 20 ps.
+set_output_delay {*}$outside -min -20 [get_ports cmb_*]
 
 # detector side
 set_input_delay {*}$outside -max $budget $detector_inputs

@@ -69,6 +69,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
+name = "cmb_*"
+modes = ["func"]
+output_ns = [-0.020, 0.5334]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 6.0]
