@@ -29,6 +29,7 @@ export CLOCK_ROUTE_LEAD = 30
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 
 # repair after the tree
-# Hold inside a slice reads 4 to 6 ps worse in flat timing than alone, and the
-# top's views carry no crosstalk, so every hold repair keeps 10 ps in hand.
-export HOLD_SLACK_MARGIN = 10
+# The top's own view counts port budgets from the mean arrival of its own
+# registers, and flat timing from that of both levels, which the lower slices
+# pull 15 ps earlier at the fast corner. Hold repair therefore keeps 20 ps in hand.
+export HOLD_SLACK_MARGIN = 20
