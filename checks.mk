@@ -1,7 +1,7 @@
 # checks of the project's own, beside sign-off
 # Each level is checked on its placed views until it is routed. A check that
 # cannot run fails.
-CHECKS_DIR ?= $(BUILD_DIR)/checks
+CHECKS_DIR ?= $(abspath $(BUILD_DIR))/checks
 SLICE_SIGNOFF_OUT ?= $(if $(filter build,$(BUILD_DIR)),build/signoff/rrc_slice,$(SLICE_BUILD)/signoff)
 TOP_SIGNOFF_OUT ?= build/signoff/rrc_top
 CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
