@@ -49,7 +49,7 @@ endif
 # corner, each written in a session of its own, and its GDS.
 TOP_SLICE_DIR ?= $(BUILD_DIR)/rrc_slice
 
-.PHONY: synth-top cells-top views-top floorplan-top place-top cts-top grt-top route-top signoff-top budgets-top early-top \
+.PHONY: synth-top cells-top views-top floorplan-top place-top cts-top grt-top route-top handoff-top signoff-top budgets-top early-top \
   check-floorplan-top picture-top picture-route-top equivalence-top ci-top clean-top
 
 # synthesis
@@ -162,6 +162,35 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds &: $(TOP_RESU
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 
 route-top: $(TOP_BUILD)/final.def
+
+# hand-off views of the block
+# One timing view per corner, each written in a session of its own from the
+# constraints without their driving cells, as for the slice.
+TOP_VIEWS_OUT = $(TOP_BUILD)/views
+TOP_HANDOFF = $(TOP_BUILD)/rrc_top.lef $(foreach corner,slow typical fast,$(TOP_BUILD)/rrc_top_$(corner).lib)
+top_corner_slow = SS
+top_corner_typical = TT
+top_corner_fast = FF
+top_view_libs = $(call top_libs,$(top_corner_$(1)),RVT LVT) $(TOP_VIEWS)/rrc_slice_$(1).lib
+
+handoff-top: $(TOP_HANDOFF)
+
+$(TOP_STAMPS)/handoff: FORCE
+	@$(call content_stamp,$(TOP_SDC) flow/rrc_top/views.tcl flow/rrc_top/abstract.tcl,)
+
+$(TOP_VIEWS_OUT)/rrc_top.sdc: $(TOP_STAMPS)/handoff
+	mkdir -p $(TOP_VIEWS_OUT)
+	grep -v -e set_driving_cell $(TOP_SDC) > $@
+
+$(TOP_BUILD)/rrc_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS_OUT)/rrc_top.sdc
+	DESIGN_ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC=$(abspath $(TOP_VIEWS_OUT))/rrc_top.sdc \
+	  LIBS="$(call top_view_libs,$*)" CORNER_NAME=$* OUT=$(abspath $@) \
+	  $(TOP_PNR) flow/rrc_top/views.tcl > $(TOP_VIEWS_OUT)/$*.log 2>&1 || { tail -20 $(TOP_VIEWS_OUT)/$*.log; exit 1; }
+
+$(TOP_BUILD)/rrc_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/handoff
+	mkdir -p $(TOP_VIEWS_OUT)
+	DESIGN_ODB=$(TOP_RESULTS)/6_final.odb OUT=$(abspath $@) $(TOP_PNR) flow/rrc_top/abstract.tcl \
+	  > $(TOP_VIEWS_OUT)/abstract.log 2>&1 || { tail -20 $(TOP_VIEWS_OUT)/abstract.log; exit 1; }
 
 # sign-off of the routed top, every check
 # Its reports go to build/signoff/rrc_top, where flat timing reads the final
