@@ -435,7 +435,7 @@ Over the 190 um height of a slice, M6 at 64 nm pitch has about 2,970 tracks, and
 Power grid
 ~~~~~~~~~~
 
-The top's M7 straps are placed at a pitch that lands on the slices' M6 supply pins in all four placements and also feeds the top's own rows, joined with the kit's cut pitches. The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is shared out as 0.75% (4.7 mV) inside a slice and 2.25% (14.2 mV) in the top, because the drops of the two levels add. Each macro is taken at 2 mW, which is 24 mW per slice and 96 mW for the block. In the slice-level analysis the supply is fed at the points where the top's M7 straps land on its M6 pins, not along the whole pin, so that the drop along the pins is counted.
+The top's M7 straps are placed at a pitch that lands on the slices' M6 supply pins in all four placements and also feeds the top's own rows, joined with the kit's cut pitches. The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is shared out as 0.75% (4.7 mV) inside a slice and 2.25% (14.2 mV) in the top, because the drops of the two levels add. Each macro is taken at 2 mW, which is 24 mW per slice and 96 mW for the block. In the slice-level analysis the supply is fed at the points where the top's M7 straps land on its M6 pins, not along the whole pin, so that the drop along the pins is counted. The slice abstract writes each M6 supply pin as pieces that meet halfway between those points, because the top's analysis places a block's current at the middle of each of its pin shapes. Each slice's current then enters the top's grid at the crossings, and the drop along the pins stays in the slice's own analysis.
 
 Clock structure
 ---------------

@@ -90,6 +90,16 @@ The top rebuilt on that slice (run top_route_04) took 2,035 hold buffers after t
 
 The setup slack fell by 24 ps with the larger hold margin and stays positive in every mode and corner. The worst drop now lies among the top's own cells: clock buffers in the spine at mid-height on VDD, and the clock trunk's buffer in the east channel between the slices on VSS.
 
+Recorded run
+------------
+
+With the drc row in signoff/pending, the same layouts were signed off once more with ``--record``, which writes the figures of both levels to runs/signoff.csv: the slice as slice_signoff_04 (SIGNOFF PASS) and the top as top_signoff_04, with the same figures as top_signoff_03::
+
+   FAIL  drc          3 of 4 items passed
+           fail rule/M4.W.3: 8742 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN rrc_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
 Not checked
 -----------
 
