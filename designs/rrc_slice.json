@@ -32,7 +32,19 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=retry", "+test=workload"]
+    "plusargs": [
+      "+test=retry",
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=config_reset +seed=5",
+      "+test=commands",
+      "+test=registers",
+      "+test=first_retry +seed=6",
+      "+test=weights"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,

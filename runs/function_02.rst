@@ -77,7 +77,7 @@ Survivors 12 and 101 invert the reset term of a clock-gate enable in rrc_lane_ar
 
 Survivors 109 and 110 widen the load of the prior word in rrc_capture. Survivor 109 loads it whenever the stage-1 phase is 0, and survivor 110 also loads it for a zero request. The sequencer holds issue_phase while det_prior_ready stalls it, so the phase stays at 1 or 2 between phase 0 and phases 1 and 2 of a word. An extra load can therefore come only between words or outside a capture, and the next phase-0 request loads the word again before any prior output reads it. pri_zero is ~prior_valid, which changes only when a command finishes or at a core reset, so the requests of one pass are all zero or all non-zero, and zero requests output zeros regardless of the word. No sequence of commands places a zero request between phases of a non-zero word.
 
-Open
-----
+All eleven runs in the slice's check
+------------------------------------
 
-The slice's bench runs are only test=retry and test=workload. A run of test=core_reset or test=backpressure in the slice's check would add the other short resets and the prior stalls there, and was not tried because the runs are chosen in the design description.
+The slice's design description named only test=retry and test=workload, so the slice's check ran no other test. It now names the same eleven runs as the top's. With them the slice's bench, coverage and mutant checks pass again (``--only design,bench,coverage,mutants``), and the same four mutants survive (all 29 of 30, control 17 of 20). The short resets of test=core_reset and the prior stalls of test=backpressure therefore catch none of them either, as the reasoning above expects.
