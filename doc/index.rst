@@ -7,3 +7,5 @@ Giessenite-RRC
    specification
    interface
    integration
+   budgets
+   design_review

@@ -94,11 +94,11 @@ Hand-off views
      - rrc_slice, rrc_top
      - layout, the top's with the four slice placements merged
    * - LEF abstract
-     - rrc_slice
-     - pins on the spine-facing edge, obstructions with the M6 bands for the top left open
+     - rrc_slice, rrc_top
+     - the slice's with its pins on the spine-facing edge, the M6 bands for the top left open and its supply pins cut at the top's M7 straps; the block's with its supply pins on M9
    * - timing views
-     - rrc_slice
-     - one Liberty view per corner, each written in a session of its own so that no corner setting carries into the next
+     - rrc_slice, rrc_top
+     - one Liberty view per corner (slow, typical, fast), each written in a session of its own from the constraints without driving cells, so that no corner setting carries into the next
    * - budget set
      - rrc_slice
      - the single slice constraint set after the rebudget, valid in all four placements
@@ -118,7 +118,7 @@ Hand-off views
      - rrc_top with its slices
      - setup and hold across both levels in every mode, at the slow and fast corners
 
-``make handoff`` builds these views from a clean checkout. The exact list of its targets will be added with the flow.
+``make handoff`` builds these views from a clean checkout and gathers them in build/handoff, one folder for each level, with the flat timing reports beside them. The SPEF of the block comes from its sign-off run, one file per corner.
 
 Firmware sequence
 -----------------
