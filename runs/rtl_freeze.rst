@@ -13,7 +13,7 @@ The RTL is frozen at commit b3a0705. The first full pass of both levels called f
      - The spine's latency assertions wait for the block's reset pin as well as the synchronized reset.
      - Gate simulation of the slice (sign-off's gatesim, slice_signoff_01) failed from a random start, because the assertions fired at the first clock edge before any reset had acted. No synthesized logic changed.
 
-Every later run was made on this RTL. At the freeze the slice passes its whole sign-off (slice_signoff_04) and the top passes every check of its sign-off but drc (top_signoff_04), whose markers are a limit of the check listed in signoff/pending. Flat timing of the assembly passes every path in both modes at both corners (own_checks_02). The runs after b3a0705 changed the testbench, the constraints, the flow and the sign-off configuration, and none of them called for a change of the RTL:
+Every later run was made on this RTL. At the freeze the slice passes its whole sign-off (slice_signoff_05) and the top passes every check of its sign-off but drc (top_signoff_05), whose markers are a limit of the check listed in signoff/pending. Flat timing of the assembly passes every path in both modes at both corners (own_checks_02). The runs after b3a0705 changed the testbench, the constraints, the flow and the sign-off configuration, and none of them called for a change of the RTL:
 
 - the short core resets of test=core_reset and test=retry (function_02) catch one more mutant of the slice, and the four survivors left are reasoned to be invisible at the block's ports;
 - the top's timing misses of the first assemblies (a 3.7 ps flat hold miss, top_signoff_02) were mended by the hold margin of its repair;

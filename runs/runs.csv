@@ -42,3 +42,5 @@ top_signoff_03,rrc_top,b3a0705,sign-off FAIL (28 passed; IR 0.75% and 1.27%; M4.
 own_checks_02,both,b3a0705,own checks on the routed levels (flat +24.8 ps setup and +6.9 ps hold; skew 48.9 ps),+24.8,0,+6.9,,,,,own_checks_02.rst
 slice_signoff_04,rrc_slice,b3a0705,sign-off SIGNOFF PASS recorded in runs/signoff.csv,+31.1,0,+10.4,0,0,1381,54.5,top_signoff_02.rst
 top_signoff_04,rrc_top,b3a0705,sign-off SIGNOFF OPEN recorded in runs/signoff.csv (28 passed; drc open as a tool row),+23.1,0,+11.0,,8742,4386,88,top_signoff_02.rst
+slice_signoff_05,rrc_slice,b3a0705,sign-off SIGNOFF PASS with all eleven bench runs in its checks; recorded,+31.1,0,+10.4,0,0,1381,54.5,function_02.rst
+top_signoff_05,rrc_top,b3a0705,sign-off SIGNOFF OPEN on the slice of slice_signoff_05 (28 passed; drc open as a tool row); recorded,+23.1,0,+11.0,,8742,4386,88,top_signoff_02.rst

@@ -100,6 +100,8 @@ With the drc row in signoff/pending, the same layouts were signed off once more 
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN rrc_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
 
+Once the slice's checks ran all eleven testbench runs (see the record of the short core resets), both levels were signed off and recorded again on the same layouts, as slice_signoff_05 (SIGNOFF PASS) and top_signoff_05 (SIGNOFF OPEN, drc alone), with the same figures.
+
 Not checked
 -----------
 
