@@ -17,9 +17,12 @@ own-checks: check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-
 TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/placed.def
 TOP_SLICE_LEF ?= $(TOP_BUILD)/slice/rrc_slice.lef
 
-check-top-floorplan: $(TOP_FLOORPLAN_DEF) $(TOP_SLICE_LEF)
+TOP_FLOORPLAN_CHAINS ?= $(TOP_BUILD)/scan_chains.json
+
+check-top-floorplan: $(TOP_FLOORPLAN_DEF) $(TOP_SLICE_LEF) $(TOP_FLOORPLAN_CHAINS)
 	$(PYTHON) scripts/check_floorplan_top.py --def $(TOP_FLOORPLAN_DEF) --slice-lef $(TOP_SLICE_LEF) \
-	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --config flow/rrc_top/config.mk --pdn flow/rrc_top/pdn.tcl
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --config flow/rrc_top/config.mk --pdn flow/rrc_top/pdn.tcl \
+	  --chains $(TOP_FLOORPLAN_CHAINS)
 
 # scan shift through every chain
 # The netlists and their chain records are arguments, the placed ones by default.

@@ -9,7 +9,7 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) own-checks SCAN_SLICE_NETLIST=$(SLICE_BUILD)/final.v SCAN_SLICE_CHAINS=$(SLICE_RESULTS)/scan_chains.json \
 	  SCAN_TOP_NETLIST=$(TOP_BUILD)/final.v SCAN_TOP_CHAINS=$(TOP_RESULTS)/scan_chains.json \
-	  TOP_FLOORPLAN_DEF=$(TOP_BUILD)/final.def
+	  TOP_FLOORPLAN_DEF=$(TOP_BUILD)/final.def TOP_FLOORPLAN_CHAINS=$(TOP_RESULTS)/scan_chains.json
 
 handoff: handoff-slice route-top handoff-top
 	rm -rf $(HANDOFF)

@@ -105,6 +105,17 @@ Clock arrivals at SS, from the clock report:
 
 The upper slices sit 31 ps later than the lower ones. The balance of the top's tree steps by whole delay buffers of about 35 ps, and the one buffer on the upper slices' branch overshoots its target by 14 ps at the flow's estimate.
 
+Floorplan check of the top
+--------------------------
+
+The top had two floorplan scripts, one for the placed design with the scan chains and one for the layout with the tracks and the M6 reservation. They are now one (``scripts/check_floorplan_top.py``), which also holds the spine width, the slices' row grid, the clock pin beside the east channel and, given the chain record, the top's own chains (16 to 20 on one clock each, no synchronizer stage). On the routed top every item passes. On the bad floorplan of the first record with a bad chain record (``tests/cases/top_chains_bad.json``) it fails, among others::
+
+   FAIL u_slice3 at y = 18.010 um on the 8.64 um grid of the slice's rows
+   FAIL the top's own chains 16 17 18 20
+   FAIL chain 16 holds 1 synchronizer stages
+   FAIL chain 17: 2 flops clocked by clk, wanted clk alone
+   FAIL chain 20: 1 flops clocked by clk, wanted cfg_clk alone
+
 Not checked
 -----------
 

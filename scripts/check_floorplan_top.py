@@ -2,6 +2,7 @@
 """Hold the placed top and its flow settings to the top's floorplan targets."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -20,6 +21,8 @@ PIN_SIDES = (
     (("clk", "rst_n", "scan_"), "east"),
 )
 SIGNAL_LAYERS = ("M1", "M7")
+ROW_GRID = 8.64
+CHAINS = {16: "clk", 17: "clk", 18: "clk", 19: "clk", 20: "cfg_clk"}
 SUPPLY_LAYERS = {"M8", "M9"}
 M6_FREE_SHARE = 1 / 3
 
@@ -205,6 +208,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pdn", required=True)
+    parser.add_argument("--chains", help="the top's chain record, for the scan targets")
     options = parser.parse_args()
 
     units, die, tracks, components, pins, special = read_def(options.def_file)
@@ -235,7 +239,14 @@ def main():
         report.check(is_left == (column == "left") and is_upper == (level == "upper"),
                      "%s in the %s %s place" % (name, level, column))
 
-    # channels between upper and lower slices
+    for name, box in sorted(boxes.items()):
+        report.check(abs(box[1] / ROW_GRID - round(box[1] / ROW_GRID)) < 1e-6,
+                     "%s at y = %.3f um on the %.2f um grid of the slice's rows" % (name, box[1], ROW_GRID))
+
+    # spine and channels between upper and lower slices
+    spine = boxes["u_slice2"][0] - boxes["u_slice0"][2]
+    report.check(abs(spine - float(settings.get("SPINE_WIDTH", "nan"))) < 1e-3,
+                 "spine %.3f um wide, the flow sets %s" % (spine, settings.get("SPINE_WIDTH")))
     for upper, lower in (("u_slice0", "u_slice1"), ("u_slice2", "u_slice3")):
         channel = boxes[upper][1] - boxes[lower][3]
         report.check(0 <= channel <= CHANNEL_LIMIT,
@@ -275,6 +286,10 @@ def main():
             wrong.append("%s on %s, wanted %s" % (name, side or "no edge", wanted or "no side"))
     report.check(placed_signals > 0 and not wrong, "%d of %d signal pins on their side%s"
                  % (placed_signals - len(wrong), placed_signals, (" (%s)" % "; ".join(wrong[:4])) if wrong else ""))
+    clock = pins.get("clk")
+    clock_y = (clock["box"][1] + clock["box"][3]) / 2 if clock else None
+    report.check(clock_y is not None and boxes["u_slice3"][3] <= clock_y <= boxes["u_slice2"][1],
+                 "clk beside the east channel%s" % ("" if clock_y is None else " at y = %.3f um" % clock_y))
     pin_layers = {layer for pin in pins.values() if pin["use"] not in ("POWER", "GROUND") for layer in pin["layers"]}
     report.check(bool(pin_layers) and all(layer_number(layer) is not None and layer_number(layer) <= 7 for layer in pin_layers),
                  "signal pins on %s" % " ".join(sorted(pin_layers)))
@@ -317,6 +332,22 @@ def main():
         report.check(total > 0 and free >= M6_FREE_SHARE * total,
                      "%s: %d of %d M6 tracks free for the top (%.1f%%), at least a third"
                      % (name, free, total, 100 * free / total if total else 0))
+
+    # scan chains: one clock domain each, no synchronizer stage
+    if options.chains:
+        chains = {entry["chain"]: entry for entry in json.load(open(options.chains))["chains"]}
+        report.check(sorted(chains) == sorted(CHAINS), "the top's own chains %s" % " ".join(map(str, sorted(chains))))
+        for index, clock_name in sorted(CHAINS.items()):
+            entry = chains.get(index)
+            if not entry:
+                continue
+            flops = [flop.replace("\\", "") for flop in entry["flops"]]
+            configuration = [flop for flop in flops if flop.startswith("u_registers.")]
+            one_domain = len(configuration) == len(flops) if clock_name == "cfg_clk" else not configuration
+            report.check(entry["clock"] == clock_name and one_domain,
+                         "chain %d: %d flops clocked by %s, wanted %s alone" % (index, len(flops), entry["clock"], clock_name))
+            stages = [flop for flop in flops if "sync_stage" in flop]
+            report.check(not stages, "chain %d holds %d synchronizer stages" % (index, len(stages)))
 
     print("%d checks failed" % report.failures)
     return 1 if report.failures else 0

@@ -241,8 +241,9 @@ early-top: $(TOP_BUILD)/placed.def views-top
 
 # floorplan and scan targets of the placed design
 check-floorplan-top: $(TOP_BUILD)/placed.def
-	$(PYTHON) flow/rrc_top/check_floorplan.py --def $< --config flow/rrc_top/config.mk \
-	  --lef $(TOP_VIEWS)/rrc_slice.lef --chains $(TOP_BUILD)/scan_chains.json
+	$(PYTHON) scripts/check_floorplan_top.py --def $< --slice-lef $(TOP_VIEWS)/rrc_slice.lef \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --config flow/rrc_top/config.mk --pdn flow/rrc_top/pdn.tcl \
+	  --chains $(TOP_BUILD)/scan_chains.json
 
 picture-top: $(TOP_BUILD)/placed.def
 	mkdir -p doc/images
