@@ -35,12 +35,12 @@ function_02d,rrc_top,b3a0705,function checks (lines and branches 100%; all 28 of
 slice_route_02b,rrc_slice,b3a0705,rebuild from a clean build folder (flow of 30fb71d),+31.7,0,+10.5,0,0,1380,54.5,top_signoff_02.rst
 top_route_03,rrc_top,b3a0705,detailed route (flow of 30fb71d),+47.6,0,+4.4,84,0,4415,88,top_signoff_02.rst
 top_signoff_02,rrc_top,b3a0705,sign-off FAIL (27 passed; IR 6.28% and 4.29%; M4.W.3 9002),+47.6,0,+4.4,,9002,4415,88,top_signoff_02.rst
-slice_route_03,rrc_slice,b3a0705,route with cmb_ -min -20 ps and cut supply pins in the abstract,+31.1,0,+10.4,0,0,1381,54.5,top_signoff_02.rst
-slice_signoff_03,rrc_slice,b3a0705,sign-off SIGNOFF PASS (IR 0.55% and 0.52% at the crossings),+31.1,0,+10.4,0,0,1381,54.5,top_signoff_02.rst
+slice_route_03,rrc_slice,b3a0705,route with cmb_ -min -20 ps and cut supply pins in the abstract,+31.1,0,+10.4,0,0,1381,54.5,slice_signoff_03.rst
+slice_signoff_03,rrc_slice,b3a0705,sign-off SIGNOFF PASS (IR 0.55% and 0.52% at the crossings),+31.1,0,+10.4,0,0,1381,54.5,slice_signoff_03.rst
 top_route_04,rrc_top,b3a0705,detailed route (hold margin 20 ps; slice of slice_route_03),+23.1,0,+11.0,64,0,4386,88,top_signoff_02.rst
 top_signoff_03,rrc_top,b3a0705,sign-off FAIL (28 passed; IR 0.75% and 1.27%; M4.W.3 8742),+23.1,0,+11.0,,8742,4386,88,top_signoff_02.rst
 own_checks_02,both,b3a0705,own checks on the routed levels (flat +24.8 ps setup and +6.9 ps hold; skew 48.9 ps),+24.8,0,+6.9,,,,,own_checks_02.rst
-slice_signoff_04,rrc_slice,b3a0705,sign-off SIGNOFF PASS recorded in runs/signoff.csv,+31.1,0,+10.4,0,0,1381,54.5,top_signoff_02.rst
+slice_signoff_04,rrc_slice,b3a0705,sign-off SIGNOFF PASS recorded in runs/signoff.csv,+31.1,0,+10.4,0,0,1381,54.5,slice_signoff_03.rst
 top_signoff_04,rrc_top,b3a0705,sign-off SIGNOFF OPEN recorded in runs/signoff.csv (28 passed; drc open as a tool row),+23.1,0,+11.0,,8742,4386,88,top_signoff_02.rst
-slice_signoff_05,rrc_slice,b3a0705,sign-off SIGNOFF PASS with all eleven bench runs in its checks; recorded,+31.1,0,+10.4,0,0,1381,54.5,function_02.rst
+slice_signoff_05,rrc_slice,b3a0705,sign-off SIGNOFF PASS with all eleven bench runs in its checks; recorded,+31.1,0,+10.4,0,0,1381,54.5,slice_signoff_03.rst
 top_signoff_05,rrc_top,b3a0705,sign-off SIGNOFF OPEN on the slice of slice_signoff_05 (28 passed; drc open as a tool row); recorded,+23.1,0,+11.0,,8742,4386,88,top_signoff_02.rst
