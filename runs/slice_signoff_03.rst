@@ -42,7 +42,7 @@ The slice was rebuilt on RTL b3a0705 with the rebudgeted constraints (cmb\_ outp
      - 29 of 30, 17 of 20
      - 85%, 70%
 
-The -min of -20 ps on the cmb\_ outputs cost one hold buffer's worth of area and 0.1 ps of hold slack. The slice's insertion delay from its clock pin is 249.6 to 267.4 ps at SS against 350 ps, and no cell is SLVT (``make clock-latency-slice slvt-slice``).
+With the -min of -20 ps on the cmb\_ outputs the slice grew by 1.1 um2 of cell area and lost 0.1 ps of hold slack. The slice's insertion delay from its clock pin is 249.6 to 267.4 ps at SS against 350 ps, and no cell is SLVT (``make clock-latency-slice slvt-slice``).
 
 Not checked
 -----------
