@@ -44,3 +44,4 @@ slice_signoff_04,rrc_slice,b3a0705,sign-off SIGNOFF PASS recorded in runs/signof
 top_signoff_04,rrc_top,b3a0705,sign-off SIGNOFF OPEN recorded in runs/signoff.csv (28 passed; drc open as a tool row),+23.1,0,+11.0,,8742,4386,88,top_signoff_02.rst
 slice_signoff_05,rrc_slice,b3a0705,sign-off SIGNOFF PASS with all eleven bench runs in its checks; recorded,+31.1,0,+10.4,0,0,1381,54.5,slice_signoff_03.rst
 top_signoff_05,rrc_top,b3a0705,sign-off SIGNOFF OPEN on the slice of slice_signoff_05 (28 passed; drc open as a tool row); recorded,+23.1,0,+11.0,,8742,4386,88,top_signoff_02.rst
+make_signoff_01,both,b3a0705,make signoff from a clean checkout of 2cec824's flow (17.6 min on 12 threads; both final DEFs equal to slice_route_03 and top_route_04; slice PASS; top OPEN on drc; own checks pass),+23.1,0,+11.0,,8742,4386,88,top_signoff_02.rst

@@ -102,6 +102,11 @@ With the drc row in signoff/pending, the same layouts were signed off once more 
 
 Once the slice's checks ran all eleven testbench runs (see the record of the short core resets), both levels were signed off and recorded again on the same layouts, as slice_signoff_05 (SIGNOFF PASS) and top_signoff_05 (SIGNOFF OPEN, drc alone), with the same figures.
 
+From a clean checkout
+---------------------
+
+``make signoff THREADS=12`` on a fresh clone with an empty build folder rebuilt both levels to GDS, ran the sign-off command on each and then the own checks, in 17.6 minutes. Both final DEFs were byte for byte those of slice_route_03 and top_route_04. The slice passed (SIGNOFF PASS), the top ended SIGNOFF OPEN with drc its only open check, and flat timing, the clock report, the scan shifts, the reset runs and the floorplan check all passed (run make_signoff_01).
+
 Not checked
 -----------
 
