@@ -45,3 +45,6 @@ top_signoff_04,rrc_top,b3a0705,sign-off SIGNOFF OPEN recorded in runs/signoff.cs
 slice_signoff_05,rrc_slice,b3a0705,sign-off SIGNOFF PASS with all eleven bench runs in its checks; recorded,+31.1,0,+10.4,0,0,1381,54.5,slice_signoff_03.rst
 top_signoff_05,rrc_top,b3a0705,sign-off SIGNOFF OPEN on the slice of slice_signoff_05 (28 passed; drc open as a tool row); recorded,+23.1,0,+11.0,,8742,4386,88,top_signoff_02.rst
 make_signoff_01,both,b3a0705,make signoff from a clean checkout of 2cec824's flow (17.6 min on 12 threads; both final DEFs equal to slice_route_03 and top_route_04; slice PASS; top OPEN on drc; own checks pass),+23.1,0,+11.0,,8742,4386,88,top_signoff_02.rst
+function_03a,rrc_top,b3a0705,mutants before the both-reset cases (all 28 of 30; control 20 of 20; survivor 13 alive),,,,,,,,function_03.rst
+function_03b,rrc_top,b3a0705,function checks with the both-reset cases (lines and branches 100%; all 28 of 30; control 20 of 20; survivor 13 alive),,,,,,,,function_03.rst
+function_03c,rrc_slice,b3a0705,slice checks with the both-reset cases (lines and branches 100%; all 29 of 30; control 17 of 20),,,,,,,,function_03.rst

@@ -1585,6 +1585,38 @@ module rrc_tb;
     all_flows(FLOW_STEADY);
   endtask
 
+  // order 0 releases both resets together, 1 the core reset first and 2 the configuration reset first
+  task automatic pulse_both_resets(input int order);
+    cfg_align();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (4) cfg_step();
+    if (order != 2) rst_n = 1'b1;
+    if (order != 1) cfg_rst_n = 1'b1;
+    repeat (2) cfg_step();
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // both resets a few cfg_clk cycles after a command's write response, then the next command must run exactly
+  task automatic both_resets_after_command(input int offset, input int order);
+    bit accepted;
+    logic [31:0] command;
+    command = {29'd0, offset % 2 == 0 ? OP_COMBINE : OP_EXTRINSIC};
+    $display("both resets: %0d cfg_clk cycles after the response to command %h, release order %0d", offset, command,
+             order);
+    if (command[2:0] == OP_EXTRINSIC) push_app(1);
+    issue(command, accepted);
+    if (!accepted) fail($sformatf("command %h refused ahead of both resets", command));
+    repeat (offset) cfg_step();
+    pulse_both_resets(order);
+    flush_sources();
+    while (cfg_in_reset || core_in_reset) cfg_step();
+    wait_core_reset_end();
+    capture(0, 1);
+    run({29'd0, OP_COMBINE});
+  endtask
+
   task automatic test_config_reset();
     bit accepted;
     bit completed;
@@ -1716,6 +1748,11 @@ module rrc_tb;
     end
     init_register = 6'd61;
     check_registers("after the configuration resets");
+
+    // both resets while a command is in the crossing to the core
+    for (int offset = 0; offset < 5; offset++) begin
+      for (int order = 0; order < 3; order++) both_resets_after_command(offset, order);
+    end
     all_flows(FLOW_STEADY);
   endtask
 
