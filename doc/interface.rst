@@ -261,7 +261,7 @@ det_llr_ready is high only while a CAPTURE command still expects detector beats,
 Resets
 ------
 
-Each reset input passes through a two-stage synchronizer in its own clock domain. Its output asserts and releases on clock edges of that domain only. The block is in core reset or configuration reset while that output is asserted. A reset takes effect only while its clock runs, and each reset input must be held low for at least two cycles of its clock. At power-on both resets must be asserted together for at least two cfg_clk cycles while both clocks run, because the command toggles are cleared only while both resets are asserted.
+Each reset input passes through a two-stage synchronizer in its own clock domain. Its output asserts and releases on clock edges of that domain only. The block is in core reset or configuration reset while that output is asserted. A reset takes effect only while its clock runs, and each reset input must be held low for at least two cycles of its clock. At power-on both resets must be asserted together for at least two cfg_clk cycles while both clocks run, because the command toggles are cleared only when the register file sees both resets asserted at a cfg_clk edge.
 
 While the core is in reset, det_llr_ready, det_prior_valid, dec_llr_valid and dec_app_ready are low, every in-flight beat is dropped, and the sequencer, slices and spine return to idle. Every slot's valid bit and weight, prior_valid, combine_open and COUNT0 to COUNT2 are cleared, and STATUS.core_reset reads 1. The register file keeps its values. A command that is still running is abandoned and STATUS.busy reads 0. A command accepted in the cfg_clk cycle in which the core enters reset is dropped in the same way. After the core reset ends, the streams stay idle until the next command, which can be written in the first cfg_clk cycle after STATUS.core_reset reads 0.
 

@@ -332,7 +332,7 @@ The command toggles are reloaded as follows while a reset is asserted. Each doma
      - 0
      - 0
 
-In a core reset the copy and the acknowledge follow the request, so STATUS.busy reads 0 and a running command, or one accepted in the cycle the core enters reset, is dropped. In a configuration reset the register file reloads the request from the core's captured copy and not from the acknowledge. A running pass therefore keeps busy at 1 until it completes, and the core sees no change of the request, so no phantom command appears. With both resets asserted all three toggles are cleared, which also gives them a known value at power-on.
+In a core reset the copy and the acknowledge follow the request, so STATUS.busy reads 0 and a running command, or one accepted in the cycle the core enters reset, is dropped. In a configuration reset the register file reloads the request from the core's captured copy and not from the acknowledge. A running pass therefore keeps busy at 1 until it completes, and the core sees no change of the request, so no phantom command appears. When the register file sees both resets asserted at a cfg_clk edge, it clears the request and raises a flag for one cfg_clk cycle, and the core clears its copy and acknowledge from that flag. Both domains thus clear the toggles on the same view of the two resets, which also gives them a known value at power-on. A core reset as short as two clk cycles can overlap a configuration reset only between two cfg_clk edges. The register file then sees each reset alone, the core keeps following the request, and the toggles stay equal.
 
 Modes and scan
 --------------

@@ -39,6 +39,7 @@ module rrc_registers
   output logic [WGT_W-1:0] command_floor,
   input  logic request_copy,
   input  logic command_acknowledge,
+  output logic toggle_clear,
 
   input  logic core_reset,
   input  logic [SLOTS-1:0] slot_valid,
@@ -219,6 +220,10 @@ module rrc_registers
 
   // Under a configuration reset the request is reloaded from the core's copy, not from the acknowledge,
   // so that a command the core has taken stays busy and no reset makes a new one.
+  always_ff @(posedge cfg_clk) begin
+    toggle_clear <= config_reset && core_reset;
+  end
+
   always_ff @(posedge cfg_clk) begin
     if (config_reset && core_reset) begin
       command_request <= 1'b0;

@@ -6,7 +6,7 @@ module rrc_sequencer
 ) (
   input  logic clk,
   input  logic core_reset,
-  input  logic config_reset,
+  input  logic toggle_clear,
 
   input  logic command_request,
   input  logic [2:0] command_op,
@@ -76,9 +76,11 @@ module rrc_sequencer
   logic start;
 
   // In core reset the copy and the acknowledge follow the live request, so that no reset alone starts
-  // or repeats a command.
+  // or repeats a command. They are cleared only when the register file clears the request, which it
+  // flags in its own domain, since a short core reset can overlap a configuration reset between two
+  // cfg_clk edges, where the register file never sees both.
   always_ff @(posedge clk) begin
-    if (core_reset && config_reset) begin
+    if (toggle_clear) begin
       request_copy <= 1'b0;
       command_acknowledge <= 1'b0;
     end else if (core_reset) begin

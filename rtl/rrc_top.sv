@@ -78,6 +78,7 @@ module rrc_top
   logic [WGT_W-1:0] command_floor;
   logic request_copy;
   logic command_acknowledge;
+  logic toggle_clear;
   logic [SLOTS-1:0] slot_valid;
   logic [SLOTS-1:0][WGT_W-1:0] slot_weight;
   logic prior_valid;
@@ -113,6 +114,7 @@ module rrc_top
     .command_floor(command_floor),
     .request_copy(request_copy),
     .command_acknowledge(command_acknowledge),
+    .toggle_clear(toggle_clear),
     .core_reset(core_reset),
     .slot_valid(slot_valid),
     .prior_valid(prior_valid),
@@ -153,7 +155,7 @@ module rrc_top
   ) u_sequencer (
     .clk(clk),
     .core_reset(core_reset),
-    .config_reset(config_reset),
+    .toggle_clear(toggle_clear),
     .command_request(command_request),
     .command_op(command_op),
     .command_slot(command_slot),
