@@ -1617,6 +1617,49 @@ module rrc_tb;
     run({29'd0, OP_COMBINE});
   endtask
 
+  // cfg_rst_n falls ahead of a cfg_clk edge and rst_n shift clk cycles after it
+  task automatic overlap_resets(input int shift, input int core_cycles, input int config_cycles);
+    int core_fall;
+    int last_step;
+    cfg_align();
+    @(negedge clk);
+    core_fall = 1 + shift;
+    last_step = core_fall + core_cycles > 1 + 2 * config_cycles ? core_fall + core_cycles : 1 + 2 * config_cycles;
+    for (int step = 0; step <= last_step; step++) begin
+      if (step == core_fall) rst_n = 1'b0;
+      if (step == core_fall + core_cycles) rst_n = 1'b1;
+      if (step == 1) cfg_rst_n = 1'b0;
+      if (step == 1 + 2 * config_cycles) cfg_rst_n = 1'b1;
+      @(negedge clk);
+    end
+  endtask
+
+  // The commands are counted from a reset that holds both inputs together, so that the toggles start equal.
+  task automatic reset_overlap(input int shift, input int core_cycles, input int config_cycles, input int commands);
+    logic [31:0] status;
+    $display("reset overlap: rst_n low %0d clk cycles at %0d from cfg_rst_n, low %0d cfg_clk cycles, after %0d commands",
+             core_cycles, shift, config_cycles, commands);
+    pulse_both_resets(0);
+    while (cfg_in_reset || core_in_reset) cfg_step();
+    wait_core_reset_end();
+    for (int index = 0; index < commands; index++) run({29'd0, index == 0 ? OP_UPDATE : OP_NEW_SECTOR});
+
+    overlap_resets(shift, core_cycles, config_cycles);
+    while (cfg_in_reset || core_in_reset) cfg_step();
+    for (int poll = 0; poll < 6; poll++) begin
+      read_status(status);
+      if (status[0] !== 1'b0) begin
+        fail($sformatf("STATUS %h read at cfg cycle %0d after the reset overlap, with no command written", status,
+                       read_taken_cycle));
+      end
+    end
+    wait_core_reset_end();
+    check_registers("after the reset overlap");
+
+    capture(0, 1);
+    run({29'd0, OP_COMBINE});
+  endtask
+
   task automatic test_config_reset();
     bit accepted;
     bit completed;
@@ -1752,6 +1795,19 @@ module rrc_tb;
     // both resets while a command is in the crossing to the core
     for (int offset = 0; offset < 5; offset++) begin
       for (int order = 0; order < 3; order++) both_resets_after_command(offset, order);
+    end
+
+    // a minimum core reset inside a configuration reset, its neighbours and the release orders
+    watchdog_cycles = 200000;
+    for (int commands = 1; commands < 3; commands++) begin
+      reset_overlap(0, 2, 2, commands);
+      reset_overlap(-1, 2, 2, commands);
+      reset_overlap(-1, 3, 2, commands);
+      reset_overlap(1, 2, 2, commands);
+      reset_overlap(0, 3, 2, commands);
+      reset_overlap(0, 2, 3, commands);
+      reset_overlap(0, 4, 2, commands);
+      reset_overlap(0, 6, 2, commands);
     end
     all_flows(FLOW_STEADY);
   endtask
