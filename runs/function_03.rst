@@ -68,8 +68,38 @@ Two faults planted by hand in a copy of the RTL outside the repository pass all 
 
 Since this fault changes only the op, slot and weights held for the core, the failure suggests that the RTL also starts a command after this case, with op 0, which ends unseen. That was not confirmed on the RTL itself.
 
+The overlap fixed
+-----------------
+
+The overlap above was then made a case of the bench and the RTL was changed for it. test=config_reset now also runs sixteen overlaps (commit 5bef8d0): cfg_rst_n falls just ahead of a cfg_clk edge, rst_n falls with it or one clk cycle either side, and the core reset ends before, with or after the configuration reset, each after one command and after two. After each, STATUS.busy must read 0 six times in a row, the streams must stay idle until the next COMMAND write, and a capture and a combine must match the model. On the RTL of 8673735 two cases fail, both after one command with rst_n released two clk cycles after cfg_rst_n falls::
+
+   reset overlap: rst_n low 2 clk cycles at 0 from cfg_rst_n, low 2 cfg_clk cycles, after 1 commands
+   cycle 76136: STATUS 00000001 read at cfg cycle 38067 after the reset overlap, with no command written
+   reset overlap: rst_n low 3 clk cycles at -1 from cfg_rst_n, low 2 cfg_clk cycles, after 1 commands
+   cycle 84774: STATUS 00000001 read at cfg cycle 42386 after the reset overlap, with no command written
+   BENCH FAIL: 2 errors
+
+In both the streams stayed idle and the commands after were exact, so the fault showed only as STATUS.busy. The cause: the sequencer cleared its copy and acknowledge whenever it saw both resets at a clk edge, and the register file cleared the request only when it saw both at a cfg_clk edge. A core reset of two clk cycles can overlap the configuration reset only at the clk edge between two cfg_clk edges, so the core cleared and the register file did not. Since commit 3051fcd the register file raises a flag in its own domain when it clears the request, and the core clears its copy and acknowledge from that flag. ``make ci-function`` then passed every check, with all sixteen cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8673735
+     - 3051fcd with the new cases
+   * - Eleven runs together
+     - 2.47 s
+     - 2.94 s
+   * - Lines, branches covered
+     - 672 of 672, 269 of 269
+     - 674 of 674, 269 of 269
+   * - rrc_top mutants, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Survivor 13 still passes. With the fix, removing the configuration reset's clear leaves the three toggles following one another through every reset, so they end equal, as they do when they are cleared. They would differ only if they powered up unequal, and the bench's two-state simulator starts them equal. By this reasoning no run of the bench can show the mutant; it is not a proof. The slice's constant mutant is numbered 24 now, with the same reasoning as survivor 23 before.
+
 Open
 ----
 
-- Survivor 13 stays alive and survivor 23 keeps the reasoning of the first testbench record.
-- The RTL shows STATUS.busy for one read when the core reset ends one clk cycle after the configuration reset begins. It needs an RTL change, which this record does not make.
+- Survivors 13 and 24 of the top stay alive, with the reasoning above.
