@@ -97,7 +97,7 @@ In both the streams stayed idle and the commands after were exact, so the fault 
      - 28 of 30, 20 of 20
      - 28 of 30, 20 of 20
 
-Survivor 13 still passes. With the fix, removing the configuration reset's clear leaves the three toggles following one another through every reset, so they end equal, as they do when they are cleared. They would differ only if they powered up unequal, and the bench's two-state simulator starts them equal. By this reasoning no run of the bench can show the mutant; it is not a proof. The slice's constant mutant is numbered 24 now, with the same reasoning as survivor 23 before.
+Survivor 13 still passes. With the fix, removing the configuration reset's clear leaves the three toggles following one another through every reset, so they end equal, as they do when they are cleared. They would differ only if they powered up unequal, and the bench's two-state simulator starts them equal. By this reasoning no run of the bench can show the mutant; it is not a proof. Survivor 23 of the earlier draw (the reset value of product_combine in slice 3's lane array) is numbered 24 now and keeps its reasoning.
 
 Open
 ----
