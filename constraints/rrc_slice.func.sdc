@@ -62,12 +62,14 @@ set outside [at_mean_arrival clk]
 # sequencer and decoder side
 set_input_delay {*}$outside -max $budget $sequencer_inputs
 set_input_delay {*}$outside -min 0 $sequencer_inputs
-set_output_delay {*}$outside -max $budget $decoder_outputs
+set_output_delay {*}$outside -max $budget [get_ports cnt_count*]
 set_output_delay {*}$outside -min 0 [get_ports cnt_count*]
-# The spine registers that take the lower copies' combined words stand beside
-# their pins, and flat timing of the assembly showed them needing the words held
-# up to 10 ps past the copy's mean clock arrival. The copies hold them 20 ps.
-set_output_delay {*}$outside -min -20 [get_ports cmb_*]
+# The combined words of the upper copies run the length of the spine to the
+# decoder stage, and the spine registers beside the lower copies want them held
+# past the copy's clock. Flat timing of the routed assembly gave up to 535 ps and
+# 22.5 ps, so the top gets 580 ps and the copies hold the words 35 ps.
+set_output_delay {*}$outside -max 580 [get_ports cmb_*]
+set_output_delay {*}$outside -min -35 [get_ports cmb_*]
 
 # detector side
 set_input_delay {*}$outside -max $budget $detector_inputs

@@ -128,7 +128,7 @@ One budget moved: cmb\_ out -min from 0 to -20 ps (smallest allow -9.6 ps, less 
    set_output_delay {*}$outside -min 0 [get_ports cnt_count*]
    set_output_delay {*}$outside -min -20 [get_ports cmb_*]
 
-and the slice's sign-off configuration carries the same figure for the cmb\_ ports (output_ns = [-0.020, 0.5334]). The slice was rebuilt with it (slice_route_03) and passed its whole sign-off (slice_signoff_03, hold +10.4 ps). The top was rebuilt on the new slice with 20 ps of hold margin (top_route_04), for the reason given in that run's record.
+and the slice's sign-off configuration carried the same figure for the cmb\_ ports (output_ns = [-0.020, 0.5334]) until the check on the final assembly below. The slice was rebuilt with it (slice_route_03) and passed its whole sign-off (slice_signoff_03, hold +10.4 ps). The top was rebuilt on the new slice with 20 ps of hold margin (top_route_04), for the reason given in that run's record.
 
 After the rebudget
 ------------------
@@ -185,6 +185,69 @@ Assembly of run top_route_04 with the slice of run slice_route_03. Worst flat sl
      - 454.1 / 65.6
 
 The largest need is now 490.2 ps (app\_ in, u_slice2) and 490.1 ps (cmb\_ out, u_slice0), 43 ps inside 533.4 ps. The smallest allow is -8.3 ps (cmb\_ out, u_slice3), inside the new -20 ps, and 11.3 ps (cnt\_ out, u_slice1) for every other group, above the -min of 0. Flat timing passes every path in both modes at both corners.
+
+Check on the final assembly
+---------------------------
+
+The RTL change of commit 3051fcd moved the top's placement, and flat timing of the next assembly (run top_route_05, with the slice of slice_route_03) was held to the set above. The cmb\_ outputs of u_slice0 then needed 535.2 ps, 1.8 ps over 533.4 ps, and those of u_slice3 allowed -22.5 ps, 2.5 ps under -20 ps. Flat timing still passed through them (158.6 ps setup, 42.6 ps hold), but the budget no longer covered the top. The same rules applied to that assembly moved the cmb\_ outputs to a -max of 580 ps and a -min of -35 ps, and nothing else:
+
+.. code-block:: tcl
+
+   set_output_delay {*}$outside -max 580 [get_ports cmb_*]
+   set_output_delay {*}$outside -min -35 [get_ports cmb_*]
+
+The slice was rebuilt with it (slice_route_04) and passed its whole sign-off (setup +38.0 ps, hold +11.4 ps). On the assembly built on it (top_route_06), the largest need and the smallest allow of each group over the four copies are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Largest need (ps)
+     - Smallest allow (ps)
+     - Budget -max / -min (ps)
+     - Worst flat setup / hold (ps)
+   * - ``seq_`` in
+     - 267.6
+     - 50.5
+     - 533.4 / 0
+     - 406.0 / 82.5
+   * - ``cap_`` in
+     - 230.8
+     - 54.7
+     - 533.4 / 0
+     - 449.8 / 89.0
+   * - ``pri_`` in
+     - 280.7
+     - 56.7
+     - 533.4 / 0
+     - 386.1 / 84.8
+   * - ``pri_`` out
+     - 376.0
+     - 29.6
+     - 533.4 / 0
+     - 316.6 / 75.2
+   * - ``cmb_`` out
+     - 496.3
+     - -33.2
+     - 580 / -35
+     - 173.1 / 42.5
+   * - ``app_`` in
+     - 487.5
+     - 54.1
+     - 533.4 / 0
+     - 161.5 / 100.5
+   * - ``wgt_`` in
+     - 244.2
+     - 56.5
+     - 533.4 / 0
+     - 417.7 / 89.7
+   * - ``cnt_`` out
+     - 318.0
+     - 15.3
+     - 533.4 / 0
+     - 330.2 / 67.1
+
+Every budget covers the top in all four copies. The cmb\_ hold budget does so by 1.8 ps only: in this assembly the slices' registers arrive 21 ps before the top's at the fast corner, against 15 ps in top_route_05, so the spine registers beside the lower copies want the words held longer. Flat hold through the group keeps 42.5 ps.
 
 Not covered
 -----------

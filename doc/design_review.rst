@@ -56,17 +56,17 @@ Each row below is a fault of the block's plan with a concrete failing case, the 
      - The top's M8 runs parallel to the slices' M6 supply pins and lands on only one pair. The drop along each M6 pin between taps is counted in neither level's run, and a 2% top share is close to what a bump-fed mesh drops.
      - medium
      - M7 straps at a pitch that lands on the slices' M6 pins in all four placements. The 3% budget is split into 0.75% in the slice and 2.25% in the top. The slice's static IR run is fed at the points where the top's straps land.
-     - The static IR drop of both levels in sign-off: the slice fed only at the crossings of the top's M7 straps (0.55% VDD, 0.52% VSS, run slice_signoff_03), the top from bump-like sources on M9 with each slice's own power (0.75% VDD, 1.27% VSS, run top_signoff_03).
+     - The static IR drop of both levels in sign-off: the slice fed only at the crossings of the top's M7 straps (0.55% VDD, 0.52% VSS, run slice_signoff_07), the top from bump-like sources on M9 with each slice's own power (0.75% VDD, 1.25% VSS, run top_signoff_07).
    * - R10
      - 245 + 350 = 595 ps leaves no margin, and a slice timed with a 20 ps clock edge runs 10 to 14 ps later with the 60 ps edge that the top delivers.
      - medium
      - The top's share of insertion delay is planned at 225 ps, and the slice constraints use the slowest clock transition that the top delivers at the slice pin.
-     - The clock report on the flat assembly (``make clock-tree``, run top_route_04): 402.9 ps from the block pin to the latest register at SS, a top share of 147.7 to 179.5 ps to the slice pins, 155 to 224 ps inside a slice, 17 to 20 ps of clock edge at the slice pins and 48.9 ps of skew across both levels.
+     - The clock report on the flat assembly (``make clock-tree``, run own_checks_03): 382.4 ps from the block pin to the latest register at SS, a top share of 151 to 152 ps to the slice pins, 114 to 215 ps inside a slice, 41 to 42 ps of clock edge at the slice pins against the 60 ps that the slice assumes, and 34.9 ps of skew across both levels.
    * - S1
      - A configuration reset in mid-pass reloads the request toggle from the acknowledge, so busy reads 0 while the core runs, and the acknowledge at the end of the pass looks like a new command with default fields.
      - high
-     - In configuration reset the register file reloads its request from the core's captured copy of the request. With both resets asserted both toggles go to zero.
-     - test=config_reset asserts cfg_rst_n in every pass, checks that busy stays 1 until the pass ends, and writes a combine at six offsets around the reset, each of which must run 0 or 768 beats.
+     - In configuration reset the register file reloads its request from the core's captured copy of the request. When the register file sees both resets at a cfg_clk edge it clears the request and flags the core to clear its copy and acknowledge, so that a two-cycle core reset that overlaps a configuration reset between two cfg_clk edges cannot leave them unequal.
+     - test=config_reset asserts cfg_rst_n in every pass, checks that busy stays 1 until the pass ends, and writes a combine at six offsets around the reset, each of which must run 0 or 768 beats. It also asserts both resets right after a command, and overlaps a minimum core reset with a configuration reset at sixteen timings. Two of these failed on the RTL before the flag (runs/function_03.rst).
    * - S2
      - A capture or a weight change between a combine and its extrinsic pass makes the extrinsic pass recompute a different C, so the stored extrinsic is A minus a value that the decoder never received.
      - medium
@@ -76,7 +76,7 @@ Each row below is a fault of the block's plan with a concrete failing case, the 
      - Synchronizer stages that clear asynchronously assert the reset between clock edges, so the request toggle, the synchronous resets and the port gating can change inside a setup window of running logic.
      - medium
      - Each reset synchronizer is a plain two-stage synchronizer in its own domain, with no asynchronous clear, so the reset asserts and releases on clock edges only.
-     - Every run models the two-stage synchronizer exactly and checks each ready against it, so a reset that asserts early fails. The crossing check of sign-off passes on the routed top (run top_signoff_03).
+     - Every run models the two-stage synchronizer exactly and checks each ready against it, so a reset that asserts early fails. The crossing check of sign-off passes on the routed top (run top_signoff_07).
    * - S4
      - The two clocks are timed as if their pins rise together. A chip that delivers cfg_clk 60 ps after clk turns 5 ps of hold slack on a core to register-file path into -55 ps, and neither the block's sign-off nor the chip's timing model shows it.
      - medium

@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit b3a0705. The first full pass of both levels called for one last change of the RTL, and none after it:
+The RTL is frozen at commit 3051fcd. The first full pass of both levels and its testbench work called for two last changes of the RTL, and none after them:
 
 .. list-table::
    :header-rows: 1
@@ -12,8 +12,11 @@ The RTL is frozen at commit b3a0705. The first full pass of both levels called f
    * - b3a0705
      - The spine's latency assertions wait for the block's reset pin as well as the synchronized reset.
      - Gate simulation of the slice (sign-off's gatesim, slice_signoff_01) failed from a random start, because the assertions fired at the first clock edge before any reset had acted. No synthesized logic changed.
+   * - 3051fcd
+     - The core clears its command copy and acknowledge from a flag that the register file raises when it clears the request, not from its own view of both resets.
+     - A failing test (test=config_reset, function_03): a two-cycle core reset that overlaps a configuration reset between two cfg_clk edges left STATUS.busy at 1 after the resets. Only the register file and the sequencer changed. The slice is unchanged.
 
-Every later run was made on this RTL. At the freeze the slice passes its whole sign-off (slice_signoff_05) and the top passes every check of its sign-off but drc (top_signoff_05), whose markers are a limit of the check listed in signoff/pending. Flat timing of the assembly passes every path in both modes at both corners (own_checks_02). The runs after b3a0705 changed the testbench, the constraints, the flow and the sign-off configuration, and none of them called for a change of the RTL:
+Every run after the freeze used this RTL. At the freeze the slice passes its whole sign-off (slice_signoff_07) and the top passes every check of its sign-off but drc (top_signoff_07), whose markers are a limit of the check listed in signoff/pending. Flat timing of the assembly passes every path in both modes at both corners (own_checks_03). The runs of the first pass changed the testbench, the constraints, the flow and the sign-off configuration besides:
 
 - the short core resets of test=core_reset and test=retry (function_02) catch one more mutant of the slice, and the four survivors left are reasoned to be invisible at the block's ports;
 - the top's timing misses of the first assemblies (a 3.7 ps flat hold miss, top_signoff_02) were mended by the hold margin of its repair;

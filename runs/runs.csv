@@ -48,3 +48,11 @@ make_signoff_01,both,b3a0705,make signoff from a clean checkout of 2cec824's flo
 function_03a,rrc_top,b3a0705,mutants before the both-reset cases (all 28 of 30; control 20 of 20; survivor 13 alive),,,,,,,,function_03.rst
 function_03b,rrc_top,b3a0705,function checks with the both-reset cases (lines and branches 100%; all 28 of 30; control 20 of 20; survivor 13 alive),,,,,,,,function_03.rst
 function_03c,rrc_slice,b3a0705,slice checks with the both-reset cases (lines and branches 100%; all 29 of 30; control 17 of 20),,,,,,,,function_03.rst
+top_route_05,rrc_top,3051fcd,detailed route after the toggle-clear fix (slice of slice_route_03),,,,11,0,,88,top_signoff_07.rst
+slice_signoff_06,rrc_slice,3051fcd,sign-off SIGNOFF PASS with the overlap cases in the bench; recorded,+31.1,0,+10.4,0,0,1381,54.5,top_signoff_07.rst
+top_signoff_06,rrc_top,3051fcd,sign-off stopped during drc after flat budgets showed cmb_ 1.8 ps over its -max (slack and IR passed),,,,,,,88,top_signoff_07.rst
+slice_route_04,rrc_slice,3051fcd,route with cmb_ -max 580 ps and -min -35 ps,+38.0,0,+11.4,0,0,1378,54.5,top_signoff_07.rst
+slice_signoff_07,rrc_slice,3051fcd,sign-off SIGNOFF PASS; recorded,+38.0,0,+11.4,0,0,1378,54.5,top_signoff_07.rst
+top_route_06,rrc_top,3051fcd,detailed route on the slice of slice_route_04,+41.2,0,+15.0,73,0,4397,88,top_signoff_07.rst
+top_signoff_07,rrc_top,3051fcd,sign-off SIGNOFF OPEN (28 passed; drc open as a tool row; M4.W.3 9002); recorded,+41.2,0,+15.0,,9002,4397,88,top_signoff_07.rst
+own_checks_03,both,3051fcd,own checks on top_route_06 (flat +33.3 ps setup and +3.7 ps hold; skew 34.9 ps; insertion 382.4 ps),+33.3,0,+3.7,,,,,top_signoff_07.rst

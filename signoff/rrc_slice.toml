@@ -71,7 +71,7 @@ load_ff = 4
 [[timing.port]]
 name = "cmb_*"
 modes = ["func"]
-output_ns = [-0.020, 0.5334]
+output_ns = [-0.035, 0.580]
 
 [[timing.port]]
 name = "*"
