@@ -56,3 +56,4 @@ slice_signoff_07,rrc_slice,3051fcd,sign-off SIGNOFF PASS; recorded,+38.0,0,+11.4
 top_route_06,rrc_top,3051fcd,detailed route on the slice of slice_route_04,+41.2,0,+15.0,73,0,4397,88,top_signoff_07.rst
 top_signoff_07,rrc_top,3051fcd,sign-off SIGNOFF OPEN (28 passed; drc open as a tool row; M4.W.3 9002); recorded,+41.2,0,+15.0,,9002,4397,88,top_signoff_07.rst
 own_checks_03,both,3051fcd,own checks on top_route_06 (flat +33.3 ps setup and +3.7 ps hold; skew 34.9 ps; insertion 382.4 ps),+33.3,0,+3.7,,,,,top_signoff_07.rst
+make_signoff_02,both,3051fcd,make signoff from a clean checkout (20.7 min on 14 threads; both final DEFs equal to slice_route_04 and top_route_06; slice PASS; top OPEN on drc; own checks pass),+41.2,0,+15.0,,9002,4397,88,top_signoff_07.rst

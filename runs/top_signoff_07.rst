@@ -98,6 +98,11 @@ Run own_checks_03, on the routed netlists of both levels and the extraction of t
 
 The slice's clock pins see a slower edge than before (41 ps against 19 ps), since no buffer now drives the slices' branch near their pins. It stays inside the 60 ps that the slice's constraints assume.
 
+From a clean checkout
+---------------------
+
+``make signoff THREADS=14`` on a fresh clone of the final commit with an empty build folder rebuilt both levels in 20.7 minutes, with both final DEFs byte for byte those of slice_route_04 and top_route_06, and gave the same verdicts (slice SIGNOFF PASS, top SIGNOFF OPEN on drc alone) and the same own-check results (run make_signoff_02).
+
 Not checked
 -----------
 
