@@ -31,7 +31,7 @@ Each row below is a fault of the block's plan with a concrete failing case, the 
      - A new sector captures read 1 into slot 0 with all weights 0, so the first combine is all zeros. Stale slots 1 and 2 get the floor weight from the update, and 0 x X is X in simulation.
      - medium
      - Slot valid bits, set by a completed capture, which also loads the initial weight (32). The product of an invalid slot is forced to zero by a select, and its disagreement counter stays at zero.
-     - test=first_retry runs the first retry with one and with two stored reads. Only the four-state run (bench-poppy) starts the macros at X, since Verilator starts them at zero.
+     - test=first_retry runs the first retry with one and with two stored reads. Only the four-state simulation of the testbench (its make target is in tools/) starts the macros at X, since Verilator starts them at zero.
    * - R5
      - The macro pins lie on its 42 um long edge. In three abutted columns the outer columns' pins face the next column's obstructed back, so 8 of 12 macros have no pin access.
      - medium
