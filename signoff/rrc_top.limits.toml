@@ -51,6 +51,12 @@ modes = ["func"]
 input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.800]
 
+# outline: four slice outlines at their goal, and the spine, strips, channel and
+# margins of the floorplan (18,600 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 94000
+
 # throughput: one position per lane per cycle, 768 beats a pass at 12 lanes
 [[goal]]
 figure = "combine_lane_cycles"
