@@ -3,7 +3,7 @@ Specification
 
 Giessenite-RRC is the soft-LLR retry combiner in the read-recovery path of a nearline disk controller. When a sector fails LDPC decode, the block keeps the three latest reads of its 36,864-position codeword as 5-bit detector LLRs and combines them, each scaled by a 6-bit reliability weight, into 6-bit LLRs for the decoder. After each failed decode it turns the decoder's a-posteriori LLRs into extrinsics and streams them to the trellis detector as priors for its next pass over a read. The controller holds two combiners, one for each actuator, and each of them is one instance of this block.
 
-The block is built in ASAP7 for 1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C). It consists of four placements of one hardened slice (rrc_slice), each holding twelve SRAM macros, around a spine (rrc_top) that holds the port pipelines, the retry sequencer, the weight update and the registers. In all it has about 110,000 placed cells and 48 macros. Its ports, beat formats, commands, registers and resets are specified in Interface, and the slice port contract in its section 'Slice ports'.
+The block is built in ASAP7 for 1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C). It consists of four placements of one hardened slice (rrc_slice), each holding twelve SRAM macros, around a spine (rrc_top) that holds the port pipelines, the retry sequencer, the weight update and the registers. In all it holds about 59,000 placed cells and 48 macros. Its ports, beat formats, commands, registers and resets are specified in Interface, and the slice port contract in its section 'Slice ports'.
 
 Data organization
 -----------------
@@ -232,7 +232,31 @@ The sizing parameter is LANES in rrc_pkg, the number of lanes per slice, set to 
 
 At 12 lanes the four slices handle 4 x 12 = 48 positions a cycle, which is one decoder beat, so a combine pass over 36,864 positions takes 768 cycles. A capture pass takes 2,304 cycles at one detector beat a cycle. The workload run of the top-level testbench prints FIGURE combine_cycles, the clock cycles of one combine pass with dec_llr_ready held high, counted from the first accepted beat to the last with both included, and FIGURE lanes. The goal is combine_cycles x lanes at most 9,216.
 
-The size estimate is about 24,000 cells per slice and 14,000 of the top's own, which gives 4 x 24,000 + 14,000 = 110,000 placed cells. Of the top's share, the output skid buffer alone holds about 13 x 288 = 3,744 bits, a quarter of its cell estimate.
+The first estimate was about 24,000 cells per slice and 14,000 of the top's own, or 4 x 24,000 + 14,000 = 110,000 placed cells. The first synthesis of the slice at 12 lanes, the largest lane count allowed, gave 7,575 cells (run slice_synth_01), and the frozen RTL gives 7,582 (slice_signoff_07). The planned size of a slice is therefore about 7,600 cells, and its limit is twice that, 15,200 cells. The function is complete at this size, so the slice is neither padded nor cut. The top's own synthesis gives 15,732 cells (top_signoff_07), of which the output skid buffer alone holds about 13 x 288 = 3,744 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Synthesis
+     - After routing
+     - Run
+   * - rrc_slice
+     - 24,000
+     - 7,582
+     - 9,145
+     - slice_signoff_07
+   * - rrc_top, own cells
+     - 14,000
+     - 15,732
+     - 22,459
+     - top_signoff_07
+   * - block
+     - 110,000
+     - 46,060
+     - 4 x 9,145 + 22,459 = 59,039
+     -
 
 Combine pipeline
 ----------------
@@ -361,11 +385,11 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is sized at 52% starting utilization, counted as standard cells plus macros over the core area. About 3,400 um2 of cells (24,000 cells, estimate) and 12 x 16.72 x 42 = 8,427 um2 of macros give a core of (3,400 + 8,427) / 0.52, about 22,700 um2. At 1.6 tall to 1 wide this is about 119 x 190 um. The outline is fixed from the first synthesis.
+The slice is sized at 52% starting utilization, counted as standard cells plus macros over the core area. The first synthesis gave 1,086 um2 of cells (slice_synth_01), and 12 x 16.72 x 42 = 8,427 um2 of macros give a core of (1,086 + 8,427) / 0.52, about 18,300 um2. The core is 105.4 x 172.8 um, and with margins of 0.864 um at the sides and 1.08 um at the ends the die is 107.136 x 174.96 um, or 18,744.5 um2. The specification's goal for the die is at most 18,850 um2. The first estimate of 3,400 um2 of cells would have given a core of about 22,700 um2.
 
-The macros stand upright in three columns of four along the slice's outer edge, one column per bank and one row per store. Four rows take 4 x 42 = 168 um of the 190 um height. Each macro is mirrored so that its pin edge faces the spine, and each column has a pin-access channel of 4 to 5 um on that side, which holds the bank select and the row's shared address and write-data buffers. Columns and channels take 3 x 16.72 + 3 x (4 to 5), about 62 to 65 um of the 119 um width, and leave about 55 um for the lane array and the port registers. The lane array lies between the macros and the spine-facing edge, the capture packer near the detector-side pins and the output registers near the decoder-side pins. The macro inputs ask for 50 ps of hold, which costs a few buffers on each of the 12 x 74 = 888 non-clock macro inputs and is part of the cell estimate.
+The macros stand upright in three columns of four along the slice's outer edge, one column per bank and one row per store. Rows stand at a pitch of 43.2 um, so the four take 3 x 43.2 + 42 = 171.6 um of the 172.8 um core height. Each macro is mirrored so that its pin edge faces the spine, and each column has a pin-access channel of 4 to 5 um on that side, which holds the bank select and the row's shared address and write-data buffers. With a channel of 4.88 um the columns stand at a pitch of 21.6 um, so columns and channels take 64.8 um of the 105.4 um core width and leave about 40 um for the lane array and the port registers. The lane array lies between the macros and the spine-facing edge, the capture packer near the detector-side pins and the output registers near the decoder-side pins. The macro inputs ask for 50 ps of hold, which costs a few buffers on each of the 12 x 74 = 888 non-clock macro inputs and is part of the cell estimate.
 
-All slice ports lie on the spine-facing long edge. The detector-side groups (``cap_``, ``pri_``) sit on the upper half, and the decoder-side groups (``seq_``, ``app_``, ``cmb_``, ``cnt_``) on the lower half. clk is at the middle of the edge, with rst_n, ``scan_`` and ``wgt_`` beside it. The edge carries 314 signal pins over 190 um, one per 0.6 um against horizontal track pitches of 48 nm on M4 and 64 nm on M6, so the pin count does not constrain the outline.
+All slice ports lie on the spine-facing long edge. The detector-side groups (``cap_``, ``pri_``) sit on the upper half, and the decoder-side groups (``seq_``, ``app_``, ``cmb_``, ``cnt_``) on the lower half. clk is at the middle of the edge, with rst_n, ``scan_`` and ``wgt_`` beside it. The edge carries 314 signal pins over 175 um, one per 0.56 um against horizontal track pitches of 48 nm on M4 and 64 nm on M6, so the pin count does not constrain the outline.
 
 Top
 ~~~
@@ -396,7 +420,7 @@ The top places the upper and lower pairs on either side of a vertical spine, wit
      - lower right
      - MY
 
-The channels between upper and lower slices are at most 12 um wide. The die is therefore at least 2 x 190 + 12 = 392 um tall and 2 x 119 = 238 um wide before the strips and the spine are added, whose sizes are set from the first synthesis.
+The channel between upper and lower slices is 6.48 um wide and the spine 21.6 um, with a north strip of 6.48 um and a south strip of 23.76 um, inside core margins of 1.728 um at the sides and 2.16 um at the ends. The die is therefore 2 x 107.136 + 21.6 + 2 x 1.728 = 239.328 um wide and 23.76 + 2 x 174.96 + 6.48 + 6.48 + 2 x 2.16 = 390.96 um tall, or 93,567.7 um2. The specification's goal for the die is at most 94,000 um2.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +454,7 @@ Routing layers
      - M1 to M7
      - M7 straps, M8 and M9 grid over the whole die
 
-Over the 190 um height of a slice, M6 at 64 nm pitch has about 2,970 tracks, and the bands keep about 990 of them for the top's routes across the slices, which the slice abstract leaves open. The largest group crossing the left slices is the AXI4-Lite port with 106 signals.
+Over the 175 um height of a slice, M6 at 64 nm pitch has about 2,730 tracks, and the bands keep about a third of them for the top's routes across the slices, which the slice abstract leaves open. The largest group crossing the left slices is the AXI4-Lite port with 106 signals.
 
 Power grid
 ~~~~~~~~~~
@@ -452,7 +476,7 @@ The set is rebudgeted once, from flat timing with extracted parasitics of the fi
 Targets
 -------
 
-This document holds targets and estimates only. Measured figures are kept with the runs.
+This document holds targets and estimates, and the measured size and outlines where they corrected the first estimate. Other measured figures are kept with the runs.
 
 .. list-table::
    :header-rows: 1
@@ -479,3 +503,7 @@ This document holds targets and estimates only. Measured figures are kept with t
      - at most 100 ps across the hierarchy
    * - static IR drop
      - within 3% per rail, taking 2 mW per macro
+   * - slice size
+     - about 7,600 cells planned, at most 15,200
+   * - die area
+     - at most 18,850 um2 a slice and 94,000 um2 for the block (goals)
