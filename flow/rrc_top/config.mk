@@ -71,7 +71,7 @@ export MAX_ROUTING_LAYER = M7
 # scan
 # Four chains of clk registers on ports 16 to 19 and one of cfg_clk registers on
 # port 20. The synchronizer stages stay plain flops.
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_DOMAINS = clk 4 16 cfg_clk 1 20
 export SCAN_EXCLUDE = *sync_stage*

@@ -4,6 +4,8 @@
 # south to north, and each band is ordered by a nearest neighbour walk from its
 # scan_in pin. Registers are matched to their clock through the timer's own
 # objects, since the timer and the database spell bus names apart.
+# Each level keeps its own copy. The slice's cuts bands by x and walks by distance
+# alone, while this one cuts by y and walks one clock gate's flops at a time.
 set block [ord::get_db_block]
 
 # first global placement

@@ -2,6 +2,8 @@
 # Chains are cut from the placed scan flops by location and ordered by a nearest
 # neighbour walk from the chain's scan_in pin. SCAN_DOMAINS lists, for each
 # clock, the number of chains and the index of the first chain's ports.
+# Each level keeps its own copy. The top's cuts bands by y and walks one clock
+# gate's flops at a time, while this one cuts by x and walks by distance alone.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -63,7 +65,7 @@ foreach {clock count first} $domains {
     set members [lmap inst $flops { expr {[dict exists $clocked [$inst getName]] ? $inst : [continue]} }]
   }
 
-  # bands of equal size from south to north
+  # bands of equal size from west to east
   set sorted [lsort -integer -index 1 [lmap inst $members { list $inst {*}[centre $inst] }]]
   set total [llength $sorted]
   for {set chain 0} {$chain < $count} {incr chain} {

@@ -1,19 +1,25 @@
 # scan swap
-# Every rising-edge flop with a scan twin of the same drive and output polarity
-# becomes that twin, under its own name, with SE on scan_en. SI stays open until
-# the chains are stitched after the first global placement.
+# Every rising-edge flop becomes its scan twin of the same drive and output
+# polarity, under its own name, with SE on scan_en, except the instances that
+# SCAN_EXCLUDE names by pattern (the top's reset synchronizer stages). SI stays
+# open until the chains are stitched after the first global placement. Both
+# levels use this script. A flop that is already placed keeps its place.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_en [[$block findBTerm scan_en] getNet]
 set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
 
 set swapped 0
-set kept 0
+set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
-  if {[lsearch -glob $exclude $name] >= 0} {
-    incr kept
+  set excluded 0
+  foreach pattern $exclude {
+    if {[string match $pattern $name]} { set excluded 1 }
+  }
+  if {$excluded} {
+    lappend kept $name
     continue
   }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -41,4 +47,4 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
-puts "scan swap: $swapped flops swapped, $kept kept"
+puts "scan swap: $swapped flops swapped, [llength $kept] kept out: [join $kept {, }]"
