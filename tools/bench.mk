@@ -10,7 +10,7 @@ BENCH_FILES := $(BENCH_RTL) sim/asap7_cells.sv models/fakeram_256x64.sv $(BENCH_
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_BINARY := $(BENCH_DIR)/verilator/Vrrc_tb
 
-.PHONY: bench bench-build bench-poppy bench-cases bench-cases-check bench-clean
+.PHONY: bench bench-build bench-poppy bench-four-state bench-cases bench-cases-check bench-clean
 
 bench-build: $(BENCH_BINARY)
 
@@ -56,6 +56,9 @@ bench-poppy: $(BENCH_DIR)/poppy/files.f
 	  fi; \
 	done; \
 	exit $$failed
+
+# the four-state runs, for callers outside tools/
+bench-four-state: bench-poppy
 
 bench-cases:
 	python3 model/gen_cases.py
