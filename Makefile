@@ -184,7 +184,9 @@ route-slice: $(SLICE_BUILD)/final.def
 # hand-off views
 # One timing view per corner, each written in a session of its own from the
 # constraints without their driving cells, so that no view carries the slow
-# corner's delays or the port's driver. The abstract keeps the M6 bands open.
+# corner's delays or the port's driver. The views are timed on the parasitics
+# that sign-off extracts, not on the router's own. The abstract keeps the M6
+# bands open.
 SLICE_VIEWS = $(SLICE_BUILD)/views
 SLICE_HANDOFF = $(SLICE_BUILD)/rrc_slice.lef $(foreach corner,slow typical fast,$(SLICE_BUILD)/rrc_slice_$(corner).lib) \
   $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef $(SLICE_VIEWS)/rrc_slice.sdc
@@ -204,14 +206,22 @@ SLICE_FEED_VSS = 9.936
 SLICE_FEED = FEED_PITCH=$(SLICE_FEED_PITCH) FEED_VDD=$(SLICE_FEED_VDD) FEED_VSS=$(SLICE_FEED_VSS)
 
 $(SLICE_STAMPS)/views: FORCE
-	@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/views.tcl flow/rrc_slice/abstract.tcl,$(SLICE_VIEWS_DROP) $(SLICE_FEED))
+	@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/views.tcl flow/scripts/extract.tcl flow/rrc_slice/abstract.tcl,$(SLICE_VIEWS_DROP) $(SLICE_FEED))
 
 $(SLICE_VIEWS)/rrc_slice.sdc: $(SLICE_STAMPS)/views
 	mkdir -p $(SLICE_VIEWS)
 	grep -v $(SLICE_VIEWS_DROP) $(SLICE_SDC) > $@
 
-$(SLICE_BUILD)/rrc_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/rrc_slice.sdc
-	DESIGN_ODB=$(SLICE_RESULTS)/6_final.odb SPEF=$(SLICE_RESULTS)/6_final.spef SDC=$(abspath $(SLICE_VIEWS))/rrc_slice.sdc \
+# The router cannot write a database that OpenROAD reads, so the extraction
+# starts from the DEF.
+$(SLICE_VIEWS)/rrc_slice.spef: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/views
+	mkdir -p $(SLICE_VIEWS)
+	DEF=$(SLICE_RESULTS)/6_final.def LEFS="$(LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(abspath $@) \
+	  openroad -no_init -exit flow/scripts/extract.tcl > $(SLICE_VIEWS)/extract.log 2>&1 \
+	  || { tail -20 $(SLICE_VIEWS)/extract.log; exit 1; }
+
+$(SLICE_BUILD)/rrc_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/rrc_slice.sdc $(SLICE_VIEWS)/rrc_slice.spef
+	DESIGN_ODB=$(SLICE_RESULTS)/6_final.odb SPEF=$(abspath $(SLICE_VIEWS))/rrc_slice.spef SDC=$(abspath $(SLICE_VIEWS))/rrc_slice.sdc \
 	  LIBS="$(call slice_corner_libs,$(slice_corner_$*))" CORNER_NAME=$* OUT=$(abspath $@) FLOW_SCAN_FREE=1 \
 	  $(SLICE_PNR) flow/rrc_slice/views.tcl > $(SLICE_VIEWS)/$*.log 2>&1 || { tail -20 $(SLICE_VIEWS)/$*.log; exit 1; }
 

@@ -165,7 +165,8 @@ route-top: $(TOP_BUILD)/final.def
 
 # hand-off views of the block
 # One timing view per corner, each written in a session of its own from the
-# constraints without their driving cells, as for the slice.
+# constraints without their driving cells, on the parasitics that sign-off
+# extracts, as for the slice.
 TOP_VIEWS_OUT = $(TOP_BUILD)/views
 TOP_HANDOFF = $(TOP_BUILD)/rrc_top.lef $(foreach corner,slow typical fast,$(TOP_BUILD)/rrc_top_$(corner).lib)
 top_corner_slow = SS
@@ -176,14 +177,20 @@ top_view_libs = $(call top_libs,$(top_corner_$(1)),RVT LVT) $(TOP_VIEWS)/rrc_sli
 handoff-top: $(TOP_HANDOFF)
 
 $(TOP_STAMPS)/handoff: FORCE
-	@$(call content_stamp,$(TOP_SDC) flow/rrc_top/views.tcl flow/rrc_top/abstract.tcl,)
+	@$(call content_stamp,$(TOP_SDC) flow/rrc_top/views.tcl flow/scripts/extract.tcl flow/rrc_top/abstract.tcl,)
 
 $(TOP_VIEWS_OUT)/rrc_top.sdc: $(TOP_STAMPS)/handoff
 	mkdir -p $(TOP_VIEWS_OUT)
 	grep -v -e set_driving_cell $(TOP_SDC) > $@
 
-$(TOP_BUILD)/rrc_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS_OUT)/rrc_top.sdc
-	DESIGN_ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC=$(abspath $(TOP_VIEWS_OUT))/rrc_top.sdc \
+$(TOP_VIEWS_OUT)/rrc_top.spef: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/handoff
+	mkdir -p $(TOP_VIEWS_OUT)
+	DEF=$(abspath $(TOP_RESULTS))/6_final.def LEFS="$(TOP_LAYOUT_LEFS) $(abspath $(TOP_VIEWS))/rrc_slice.lef" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(abspath $@) openroad -no_init -exit flow/scripts/extract.tcl \
+	  > $(TOP_VIEWS_OUT)/extract.log 2>&1 || { tail -20 $(TOP_VIEWS_OUT)/extract.log; exit 1; }
+
+$(TOP_BUILD)/rrc_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS_OUT)/rrc_top.sdc $(TOP_VIEWS_OUT)/rrc_top.spef
+	DESIGN_ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(abspath $(TOP_VIEWS_OUT))/rrc_top.spef SDC=$(abspath $(TOP_VIEWS_OUT))/rrc_top.sdc \
 	  LIBS="$(call top_view_libs,$*)" CORNER_NAME=$* OUT=$(abspath $@) \
 	  $(TOP_PNR) flow/rrc_top/views.tcl > $(TOP_VIEWS_OUT)/$*.log 2>&1 || { tail -20 $(TOP_VIEWS_OUT)/$*.log; exit 1; }
 
