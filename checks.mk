@@ -3,7 +3,7 @@
 # cannot run fails.
 CHECKS_DIR ?= $(abspath $(BUILD_DIR))/checks
 SLICE_SIGNOFF_OUT ?= $(if $(filter build,$(BUILD_DIR)),build/signoff/rrc_slice,$(SLICE_BUILD)/signoff)
-TOP_SIGNOFF_OUT ?= build/signoff/rrc_top
+TOP_SIGNOFF_OUT ?= $(if $(filter build,$(BUILD_DIR)),build/signoff/rrc_top,$(TOP_BUILD)/signoff)
 CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 CHECK_MACRO_MODEL = models/fakeram_256x64.sv
 CHECK_PNR = env -u FLOW_SCAN_FREE $(PNR_EXE) -no_init -threads $(THREADS) -exit
@@ -11,7 +11,8 @@ CHECK_PNR = env -u FLOW_SCAN_FREE $(PNR_EXE) -no_init -threads $(THREADS) -exit
 .PHONY: own-checks check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top \
   flat-timing clock-tree
 
-own-checks: check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top flat-timing clock-tree
+own-checks: check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top flat-timing clock-tree \
+  model-timing check-drc-markers check-drc-markers-bad
 
 # top floorplan
 TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/placed.def
@@ -142,3 +143,67 @@ clock-tree: $(FLAT_INPUTS)
 	@failed=0; \
 	$(foreach corner,slow fast,$(call clock_session,$(corner))) \
 	if [ $$failed -eq 0 ]; then echo "CLOCK TREE PASS"; else echo "CLOCK TREE FAIL"; exit 1; fi
+
+# slice timing views against flat timing
+# Every port group of every slice copy is timed through the same pins twice,
+# once on the slice's timing views as the top's sign-off reads them and once
+# flat, each view, mode and corner in a session of its own. The flat session
+# reads the constraints as the model session resolved them, so that the port
+# budgets of both count from the same register. A view may be optimistic by at
+# most MODEL_TOLERANCE ps in any group. The views give the top's clock net the
+# slice's clock pin as a lumped load, which alone makes them up to 2 ps
+# optimistic. The views are read where they lie and never made here.
+.PHONY: model-timing
+MODEL_DIR = $(CHECKS_DIR)/model
+MODEL_VIEWS ?= $(TOP_SLICE_DIR)
+MODEL_TOLERANCE ?= 5
+model_report = $(abspath $(MODEL_DIR))/$(1)_$(2)_$(3)
+model_view = $(if $(filter model,$(1)),LEFS="$(FLAT_LEFS) $(abspath $(MODEL_VIEWS))/rrc_slice.lef" \
+  LIBS="$(call flat_libs,$(3)) $(abspath $(MODEL_VIEWS))/rrc_slice_$(3).lib" SDC=$(abspath constraints/rrc_top.$(2).sdc) \
+  WRITE_SDC=$(call model_report,model,$(2),$(3)).sdc,LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(3))" \
+  SDC=$(call model_report,model,$(2),$(3)).sdc)
+model_session = VIEW=$(1) $(call model_view,$(1),$(2),$(3)) TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+  SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) TOP_SPEF=$(abspath $(call flat_top_spef,$(3))) \
+  SLICE_SPEF=$(abspath $(call flat_slice_spef,$(3))) MODE=$(2) CORNER_NAME=$(3) REPORT=$(call model_report,$(1),$(2),$(3)).rpt \
+  $(CHECK_PNR) scripts/model_timing.tcl > $(MODEL_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+  || { failed=1; grep -h "ERROR\|FAIL" $(MODEL_DIR)/$(1)_$(2)_$(3).log $(MODEL_DIR)/$(1)_$(2)_$(3).rpt 2>/dev/null | head -5; };
+
+model-timing: $(FLAT_INPUTS)
+	mkdir -p $(MODEL_DIR)
+	rm -f $(MODEL_DIR)/*.rpt $(MODEL_DIR)/*.sdc $(MODEL_DIR)/compare.txt
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach view,model flat,$(call model_session,$(view),$(mode),$(corner))))) \
+	$(PYTHON) scripts/model_compare.py --dir $(MODEL_DIR) --tolerance $(MODEL_TOLERANCE) --out $(MODEL_DIR)/compare.txt \
+	  || failed=1; \
+	[ $$failed -eq 0 ]
+
+# top drc markers on the SRAMs' M4 pins
+# The top's drc draws no pin of a macro that a slice places, so the VIA45 pads
+# on those pins stand alone there. Every marker of a judged rule must lie on an
+# SRAM M4 pin shape, placed through the slice and the top.
+DRC_MARKERS_VIOLATIONS ?= $(TOP_SIGNOFF_OUT)/drc/violations.txt
+DRC_MARKERS_REPORT ?= $(TOP_SIGNOFF_OUT)/report.json
+DRC_MARKERS_TOP_DEF ?= $(TOP_BUILD)/final.def
+DRC_MARKERS_SLICE_DEF ?= $(SLICE_BUILD)/final.def
+DRC_MARKERS_SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+drc_markers = $(PYTHON) scripts/check_drc_markers.py --violations $(1) --report $(2) --top-def $(3) \
+  --slice-def $(DRC_MARKERS_SLICE_DEF) --sram-lef $(DRC_MARKERS_SRAM_LEF)
+
+.PHONY: check-drc-markers check-drc-markers-bad
+
+check-drc-markers:
+	$(call drc_markers,$(DRC_MARKERS_VIOLATIONS),$(DRC_MARKERS_REPORT),$(DRC_MARKERS_TOP_DEF))
+
+# A bad case passes only where the check fails on a marker off the pins, not
+# on an input it could not read.
+drc_markers_bad = $(call drc_markers,$(2),$(3),$(4)) > $(CHECKS_DIR)/drc_markers_bad/$(1).log 2>&1; \
+  if [ $$? -ne 0 ] && grep -q "lies on no SRAM M4 pin" $(CHECKS_DIR)/drc_markers_bad/$(1).log; then \
+  echo "$(1): $$(tail -1 $(CHECKS_DIR)/drc_markers_bad/$(1).log)"; \
+  else echo "$(1): the check did not fail on its markers"; tail -3 $(CHECKS_DIR)/drc_markers_bad/$(1).log; failed=1; fi;
+
+check-drc-markers-bad:
+	mkdir -p $(CHECKS_DIR)/drc_markers_bad
+	@failed=0; \
+	$(call drc_markers_bad,off_pin,tests/cases/drc_off_pin_violations.txt,tests/cases/drc_off_pin_report.json,$(DRC_MARKERS_TOP_DEF)) \
+	$(call drc_markers_bad,slice_moved,$(DRC_MARKERS_VIOLATIONS),$(DRC_MARKERS_REPORT),tests/cases/drc_slice_moved.def) \
+	if [ $$failed -eq 0 ]; then echo "DRC MARKERS BAD CASES PASS"; else echo "DRC MARKERS BAD CASES FAIL"; exit 1; fi
