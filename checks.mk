@@ -12,7 +12,7 @@ CHECK_PNR = env -u FLOW_SCAN_FREE $(PNR_EXE) -no_init -threads $(THREADS) -exit
   flat-timing clock-tree
 
 own-checks: check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top flat-timing clock-tree \
-  model-timing check-drc-markers check-drc-markers-bad
+  budgets-top model-timing check-drc-markers check-drc-markers-bad
 
 # top floorplan
 TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/placed.def

@@ -208,6 +208,17 @@ signoff-top: $(TOP_BUILD)/final.def
 	  $(if $(filter build,$(BUILD_DIR)),,--out $(abspath $(TOP_BUILD))/signoff) $(TOP_SIGNOFF_ARGS) \
 	  > $(TOP_BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(TOP_BUILD)/signoff.log; exit $$status
 
+# feed points of the drop analysis
+# The [power] table of signoff/rrc_top.toml holds this output. The bump array is
+# an assumption of the analysis, and the straps are read from the routed top.
+TOP_BUMP_PITCH = 43.2
+TOP_BUMP_PAD = 16
+TOP_BUMP_FEEDS = 4
+
+.PHONY: power-sources-top picture-block-top
+power-sources-top: $(TOP_BUILD)/final.def
+	@$(PYTHON) signoff/bumps.py --def $< --pitch $(TOP_BUMP_PITCH) --pad $(TOP_BUMP_PAD) --feeds $(TOP_BUMP_FEEDS)
+
 # slice port budgets in place, from the netlists and parasitics of flat timing
 budget_session = LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(1))" TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
   SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) TOP_SPEF=$(abspath $(call flat_top_spef,$(1))) \
@@ -225,6 +236,12 @@ picture-route-top: $(TOP_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PNG=$(abspath doc/images/rrc_top_route.png) \
 	  LEFS="$(TOP_LAYOUT_LEFS) $(TOP_VIEWS)/rrc_slice.lef" WIRES=1 WIDTH=300 \
 	  openroad -no_init -exit flow/scripts/picture.tcl > $(TOP_BUILD)/picture_route.log 2>&1
+
+# the README's picture: slice outlines with their SRAMs and the spine's cells, no wires
+picture-block-top: $(TOP_BUILD)/final.def
+	mkdir -p doc/images
+	$(PYTHON) flow/rrc_top/block_picture.py --top-def $< --slice-def $(TOP_SLICE_DIR)/final.def \
+	  $(foreach lef,$(SRAM_LEF) $(TOP_LAYOUT_LEFS),--lef $(lef)) --png doc/images/rrc_top_block.png
 
 # placed views for the checks, the picture and sign-off's early run
 $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v: $(TOP_RESULTS)/3_place.odb
