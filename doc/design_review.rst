@@ -61,7 +61,7 @@ Each row below is a fault of the block's plan with a concrete failing case, the 
      - 245 + 350 = 595 ps leaves no margin, and a slice timed with a 20 ps clock edge runs 10 to 14 ps later with the 60 ps edge that the top delivers.
      - medium
      - The top's share of insertion delay is planned at 225 ps, and the slice constraints use the slowest clock transition that the top delivers at the slice pin.
-     - The clock report on the flat assembly (``make clock-tree``, run own_checks_03): 382.4 ps from the block pin to the latest register at SS, a top share of 151 to 152 ps to the slice pins, 114 to 215 ps inside a slice, 41 to 42 ps of clock edge at the slice pins against the 60 ps that the slice assumes, and 34.9 ps of skew across both levels.
+     - The clock report on the flat assembly (``make clock-tree``, run own_checks_06 of release 1.0): 380.3 ps from the block pin to the latest register at SS, a top share of 152 to 154 ps to the slice pins, 114 to 215 ps inside a slice, 41 to 42 ps of clock edge at the slice pins against the 60 ps that the slice assumes, and 32.9 ps of skew across both levels.
    * - S1
      - A configuration reset in mid-pass reloads the request toggle from the acknowledge, so busy reads 0 while the core runs, and the acknowledge at the end of the pass looks like a new command with default fields.
      - high
@@ -76,7 +76,7 @@ Each row below is a fault of the block's plan with a concrete failing case, the 
      - Synchronizer stages that clear asynchronously assert the reset between clock edges, so the request toggle, the synchronous resets and the port gating can change inside a setup window of running logic.
      - medium
      - Each reset synchronizer is a plain two-stage synchronizer in its own domain, with no asynchronous clear, so the reset asserts and releases on clock edges only.
-     - Every run models the two-stage synchronizer exactly and checks each ready against it, so a reset that asserts early fails. The crossing check of sign-off passes on the routed top (run top_signoff_07).
+     - Every run models the two-stage synchronizer exactly and checks each ready against it, so a reset that asserts early fails. The crossing check of sign-off passes on the routed top (runs top_signoff_07 and top_signoff_10).
    * - S4
      - The two clocks are timed as if their pins rise together. A chip that delivers cfg_clk 60 ps after clk turns 5 ps of hold slack on a core to register-file path into -55 ps, and neither the block's sign-off nor the chip's timing model shows it.
      - medium

@@ -3,10 +3,181 @@ Integration notes
 
 Giessenite-RRC is delivered as one hard block, rrc_top, which contains four placements of the hardened slice rrc_slice. The controller instantiates it once for each actuator. The block's ports, commands and registers are given in Interface and its design in Specification. The chip must provide the clocks, resets, budgets, test access and supply described below.
 
+The physical figures in these notes are read from the layouts, abstracts and chain records of release 1.0, which were signed off in runs slice_signoff_10 and top_signoff_10, and the routed clock and flat timing figures come from run own_checks_06 on the same layouts.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 239.328 x 390.960 um (93,567.7 um2) with its origin at the lower left corner. Every port group lies on one edge. Signal pins are 0.084 x 0.024 um on M4 and M5, with the long side across the edge, and 0.070 x 0.032 um on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position along the edge (um)
+   * - north
+     - ``det_llr_*``, ``det_prior_*``
+     - 164
+     - M5
+     - x = 103.644 to 135.708
+   * - south
+     - ``dec_llr_*``, ``dec_app_*``
+     - 628
+     - M5
+     - x = 54.492 to 175.644
+   * - west
+     - cfg_clk, cfg_rst_n
+     - 2
+     - M4
+     - y = 3.756, 3.948
+   * - west
+     - ``axi_*``
+     - 106
+     - M4
+     - y = 4.140 to 24.300
+   * - east
+     - clk, rst_n, scan_en, scan_in[20:0], scan_out[20:0]
+     - 45
+     - M4, and M6 for scan_en and the odd-numbered chains
+     - y = 201.804 to 206.220 (clk at 204.108)
+
+The supply pins are the block's M9 straps, 11 for VDD and 11 for VSS. Each is 1.6 um wide and runs from y = 2.151 to 388.809 um. The VDD straps are centred at x = 5.716 + 21.6k um and the VSS straps at x = 8.916 + 21.6k um, for k = 0 to 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+     - Over the block
+   * - M1, M2
+     - cell pins, supply rails of the rows, and signal routing on M2
+     - closed
+   * - M3 to M6
+     - signal routing
+     - closed
+   * - M7
+     - signal routing (the highest signal layer), supply straps 0.544 um wide every 10.8 um for each net
+     - closed
+   * - M8
+     - horizontal supply straps, 1.6 um wide every 10.8 um for each net
+     - closed
+   * - M9
+     - vertical supply straps and supply pins
+     - closed, supply taken from above
+
+The block's abstract closes M1 to M9 over its whole outline, so the chip routes no wire across the block. Only the layers above M9 are left free, and the supply reaches the M9 straps from there (see Power).
+
+Floorplan inside the block
+--------------------------
+
+The four slices, each 107.136 x 174.960 um, stand in two columns on either side of a spine 21.6 um wide, with a channel of 6.48 um between the upper and lower copy of each column. Positions are the lower left corners of the placed outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Position (um)
+     - Orientation
+   * - u_slice0
+     - upper left
+     - (1.728, 207.360)
+     - R0 (N in the DEF)
+   * - u_slice1
+     - lower left
+     - (1.728, 25.920)
+     - R0 (N)
+   * - u_slice2
+     - upper right
+     - (130.464, 207.360)
+     - MY (FN)
+   * - u_slice3
+     - lower right
+     - (130.464, 25.920)
+     - MY (FN)
+
+The slice's abstract closes M1 to M5 over the slice's whole outline. M6 is closed too, except in ten horizontal bands that are left open for the top's routes across the slices, and M7 and the layers above are open. The top may route signals over a slice on M6 inside the bands and on M7, and runs its supply straps on M7 to M9. The slice itself routes its signals on M2 to M6 and its supply on M1, M2, M5 and M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 bands, in the slice's own frame
+     - Measured
+   * - count
+     - 10
+   * - extent
+     - y = 0 to 6.84 um, then nine bands of 5.76 um at a pitch of 17.28 um, from 18.36 to 24.12 um up to 156.60 to 162.36 um, each over the full width
+   * - open height
+     - 58.68 of 174.96 um (33.5%)
+   * - open tracks
+     - 917 of the 2,734 M6 tracks of the block that cross each slice
+
+The slice has 314 signal pins, all on M4 at its spine-facing edge (x = 107.136 um in its own frame), each 0.084 x 0.024 um. From the bottom of that edge they are ordered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - y (um)
+   * - ``cmb_``
+     - 73
+     - 3.648 to 29.592
+   * - ``app_``
+     - 84
+     - 29.904 to 59.304
+   * - ``seq_``
+     - 13
+     - 59.760 to 66.216
+   * - ``cnt_``
+     - 42
+     - 66.672 to 82.056
+   * - ``wgt_``
+     - 21
+     - 82.320 to 86.520
+   * - clk, rst_n, scan_en
+     - 3
+     - 87.456, 88.560, 88.992
+   * - scan_in, scan_out
+     - 8
+     - 89.424 to 92.520
+   * - ``cap_``
+     - 35
+     - 96.720 to 130.728
+   * - ``pri_``
+     - 35
+     - 135.168 to 167.496
+
+The slice's supply pins are its M6 straps, ten for each net, 0.288 um wide and 17.28 um apart, centred at y = 10.512 + 17.28k um for VDD and 14.352 + 17.28k um for VSS (k = 0 to 9). They run from x = 0.864 to about 106.3 um and lie in the closed part of M6. The abstract writes each strap as pieces that meet halfway between the top's M7 straps of its net, ten pieces for a VDD strap and nine for a VSS strap. The top's M7 straps must therefore cross the slice at x = 4.536 + 10.8k um (VDD) and 9.936 + 10.8k um (VSS) from the slice's own left edge, which they do in all four placements.
+
 Clocks
 ------
 
 The block takes two clocks. clk (889 ps, 1.125 GHz) enters on the east edge and cfg_clk (1,778 ps) on the west edge. cfg_clk must be clk divided by two by a synchronous divider outside the block, with each rising edge of cfg_clk on a rising edge of clk, because the block times the two clocks together and has no synchronizer between them. The rising edges of clk and cfg_clk must reach the block pins within 30 ps of each other, in either order, at both corners. The block's constraints count on this skew and no more. The AXI4-Lite master must run on cfg_clk or on a clock of the same phase at the boundary.
+
+The port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin. The chip's clock tree must therefore deliver clk to the pin early by the mean arrival below, so that the block's registers line up with the chip's. The specification's limits are 595 ps of insertion from the block pin and 100 ps of skew. The routed figures of run own_checks_06, from each clock pin of the block, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+   * - clk, mean arrival at its 15,038 registers in the top and the slices
+     - 360.6
+     - 221.0
+   * - clk, latest arrival (insertion)
+     - 380.3
+     - 245.3
+   * - clk, skew over the same registers
+     - 32.9
+     - 41.2
+   * - cfg_clk, mean arrival at its 122 registers
+     - 354.7
+     - 185.4
 
 Resets
 ------
@@ -60,65 +231,234 @@ Ports and budgets
      - cfg_clk
      - 800 ps
      - 978 ps
-   * - clock and test
-     - clk, rst_n, scan_en, scan_in, scan_out
+   * - scan
+     - scan_in, scan_out
      - east
-     -
-     - shift mode only
-     -
+     - clk (chains 0 to 19), cfg_clk (chain 20)
+     - 355 ps in func, 4,000 ps in shift
+     - 534 ps in func, 6,000 ps in shift
 
-The external delay is the part of the period that the chip's logic may use outside the block. It is counted from the mean clock arrival at the block's registers, not from the clock pin. An input must reach its pin no later than the external delay after that arrival. For an output, the chip's path from the pin to its capturing register, with that register's setup, must fit in the external delay. The block meets its share with 27 ps of setup and 8 ps of hold uncertainty. The mean insertion delay from the clk pin to the block's registers is at most 595 ps, and its routed value is given in the flat timing reports. The chip's clock tree must deliver clk to the pin early by that amount so that the block's registers line up with the chip's.
+The external delay is the part of the period that the chip's logic may use outside the block. It is counted from the mean clock arrival at the block's registers (see Clocks), not from the clock pin. An input must reach its pin no later than the external delay after that arrival. For an output, the chip's path from the pin to its capturing register, with that register's setup, must fit in the external delay. The block meets its share with 27 ps of setup and 8 ps of hold uncertainty. In shift mode the functional ports keep their functional budgets.
+
+The block's timing assumes that every input, the clock pins included, is driven by a BUFx4_ASAP7_75t_R or a stronger cell, and that every output drives at most 4 fF. rst_n and cfg_rst_n have no budget, because each enters a synchronizer, and the block bounds its own path from each pin to the first synchronizer stage at 300 ps. scan_en is timed as a constant in each mode (0 in func, 1 in shift), and no timing is given for its change between the modes.
 
 Scan
 ----
 
 The block has 21 scan chains on scan_in[20:0] and scan_out[20:0]. Chains 0 to 15 are the slices' chains, four per slice, brought out unchanged, and chains 16 to 20 belong to the top, as numbered in Interface, section 'Block ports'. Shift runs at 100 MHz on both clocks with scan_en at 1, which also opens all clock gates. scan_en must be 0 in functional mode. The four slices have identical chains.
 
-ASAP7's scan flops have only an inverted output, so each stage of a chain inverts the data it passes on, and a chain can also contain inverters added by stitching. The pattern generator must take the order and polarity of each chain from the delivered netlist. The reset synchronizers and the macros are not in any chain.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers of
+     - Clock
+     - Stages
+   * - 4s and 4s + 2 (s = 0 to 3)
+     - slice u_slice\ *s*
+     - clk
+     - 437 each
+   * - 4s + 1 and 4s + 3
+     - slice u_slice\ *s*
+     - clk
+     - 438 each
+   * - 16 to 19
+     - top
+     - clk
+     - 2,009 each
+   * - 20
+     - top
+     - cfg_clk
+     - 120
+
+The lengths are counted from the chain records of the signed-off layouts, 15,156 scan flops in all. The longest chains set a load or unload at 2,009 shift cycles. ASAP7's scan flops have only an inverted output, so each stage inverts the data it passes on. The chain records count one inversion per stage, and the inverters that the flow adds on a chain's wires, inside the slices and between the slices and the block pins, come in pairs. A chain of odd length therefore returns the complement of what was shifted in. The pattern generator must still take the order and polarity of each chain from the delivered netlist. The reset synchronizers and the macros are not in any chain. Shift through all 21 chains of the routed netlists passed in run own_checks_06.
 
 Power
 -----
 
-The block's grid is M8 and M9 over its whole area, with M7 straps down to the slices and the top's rows. The chip must feed VDD and VSS from bumps onto the M9 straps over the whole block, because the block's static IR analysis takes its supply there. The limit of 3% per rail (18.9 mV at 0.63 V) covers the drop from the M9 grid to the cells, shared as 0.75% inside the slices and 2.25% in the top. Any drop in the bumps, the package or chip metal above M9 is outside this budget. The analysis counts 2 mW for each of the 48 macros, 96 mW in all (estimate).
+The block's grid runs M1 and M2 rails in the top's rows, M7 straps down to the rows and to the slices' M6 supply pins, and M8 and M9 straps over the whole die (see Outline and pins). The chip must feed VDD and VSS from bumps onto the M9 straps over the whole block, because the block's static IR analysis takes its supply there. The analysis of top_signoff_10 assumes the following bump array, and a sparser feed is not covered by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Strap centre x (um)
+     - Feed points y (um)
+   * - VDD
+     - 54, in 6 columns and 9 rows
+     - 5.716 + 43.2i, i = 0 to 5
+     - 15.6 + 43.2j to 27.6 + 43.2j, j = 0 to 8
+   * - VSS
+     - 40, in 5 columns and 8 rows
+     - 30.516 + 43.2i, i = 0 to 4
+     - 37.2 + 43.2j to 49.2 + 43.2j, j = 0 to 7
+
+Each net has a bump every 43.2 um in x and y, on every other M9 strap of its own, and the VSS bumps sit between the VDD bumps in both directions. A bump is a 16 um pad, which the analysis feeds at four points 4 um apart along the strap under it.
+
+The specification's limit of 3% per rail (18.9 mV at 0.63 V) covers the drop from the M9 grid to the cells, shared as 0.75% inside the slices and 2.25% in the top, because the drops of the two levels add. Any drop in the bumps, the package or chip metal above M9 is outside this budget. The slice's analysis feeds it where the top's M7 straps cross its M6 pins, and in the top's analysis each slice draws the power of its own run. Both count 2 mW for each SRAM macro, 24 mW a slice and 96 mW for the block's 48 macros (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice (slice_signoff_10)
+     - Top (top_signoff_10)
+     - Both levels
+     - Limit
+   * - Static drop, VDD
+     - 0.55%
+     - 0.92%
+     - 1.47%
+     - 0.75%, 2.25%, 3%
+   * - Static drop, VSS
+     - 0.52%
+     - 1.22%
+     - 1.74%
+     - 0.75%, 2.25%, 3%
+   * - Power on test=workload, TT
+     - 64.74 mW
+     - 264.96 mW, the four slices included
+     -
+     -
 
 Hand-off views
 --------------
+
+``make handoff`` gathers the views below in build/handoff, one folder for each level and one for the flat timing reports. It is run after ``make signoff``, whose extraction and flat timing reports it takes, and writes MANIFEST.rst beside them. The manifest lists every file with its size, SHA-256, make target and origin, and names the commit and the sign-off verdict of each level. It fails when a listed file is missing or an unlisted one is present.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
-     - Content
-   * - GDS
-     - rrc_slice, rrc_top
-     - layout, the top's with the four slice placements merged
-   * - LEF abstract
-     - rrc_slice, rrc_top
-     - the slice's with its pins on the spine-facing edge, the M6 bands for the top left open and its supply pins cut at the top's M7 straps; the block's with its supply pins on M9
+     - rrc_slice
+     - rrc_top
+   * - layout
+     - rrc_slice.gds, rrc_slice.def
+     - rrc_top.gds, with the four slice placements merged, and rrc_top.def
+   * - abstract
+     - rrc_slice.lef, with its pins on the spine-facing edge, M6 open in the bands and its supply pins cut at the top's M7 straps
+     - rrc_top.lef, with M1 to M9 closed and its supply pins on M9
    * - timing views
-     - rrc_slice, rrc_top
-     - one Liberty view per corner (slow, typical, fast), each written in a session of its own from the constraints without driving cells, so that no corner setting carries into the next
-   * - budget set
-     - rrc_slice
-     - the single slice constraint set after the rebudget, valid in all four placements
+     - rrc_slice_slow.lib, rrc_slice_typical.lib, rrc_slice_fast.lib
+     - rrc_top_slow.lib, rrc_top_typical.lib, rrc_top_fast.lib
+   * - netlist
+     - rrc_slice.v, routed, with the scan chains stitched
+     - rrc_top.v, routed, with the scan chains stitched
+   * - parasitics
+     - rrc_slice_SS.spef, rrc_slice_TT.spef, rrc_slice_FF.spef
+     - rrc_top_SS.spef, rrc_top_TT.spef, rrc_top_FF.spef
+   * - constraints
+     - rrc_slice.func.sdc (the budget set), rrc_slice.shift.sdc
+     - rrc_top.func.sdc, rrc_top.shift.sdc
    * - pin order
-     - rrc_slice
-     - order and positions of the slice pins
-   * - netlists
-     - rrc_slice, rrc_top
-     - routed netlists with the scan chains stitched
-   * - SPEF
-     - rrc_slice, rrc_top
-     - extracted parasitics per corner
-   * - SDC
-     - rrc_slice, rrc_top
-     - one constraint file per mode (func, shift)
-   * - flat timing reports
-     - rrc_top with its slices
-     - setup and hold across both levels in every mode, at the slow and fast corners
+     - pin_order.txt, order and positions of the slice pins
+     -
 
-``make handoff`` builds these views from a clean checkout and gathers them in build/handoff, one folder for each level, with the flat timing reports beside them. The SPEF of the block comes from its sign-off run, one file per corner.
+The parasitics come from the sign-off extraction, which writes one extraction under each corner's name, so the three files of a level are identical. flat_timing holds setup and hold across both levels in both modes, the slice port budgets against flat timing, and the clock insertion and skew across both levels, each at SS and FF.
+
+Reuse of the slice
+------------------
+
+Budget set
+~~~~~~~~~~
+
+The slice is hardened once, and one set of port budgets in its functional constraints holds in all four placements ('Slice port budgets'). Each budget is counted from the mean clock arrival at the registers of the copy. The -max of an input is the latest arrival of its data at the slice pin, and the -max of an output the time that the top still needs after the pin. The -min of each is the earliest such time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - -max (ps)
+     - -min (ps)
+   * - ``seq_``, app_data
+     - in
+     - 533.4
+     - 0
+   * - ``cap_``, pri_req, pri_zero, pri_addr, pri_phase
+     - in
+     - 533.4
+     - 0
+   * - ``wgt_``, rst_n, scan_en, scan_in
+     - in
+     - 533.4
+     - 0
+   * - pri_valid, pri_data, cnt_count, scan_out
+     - out
+     - 533.4
+     - 0
+   * - ``cmb_``
+     - out
+     - 580
+     - -35
+
+In shift mode every port has 6,000 ps of the 10 ns period. A context other than rrc_top can use the set, the views and the layout of the slice unchanged only if it meets every item below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+     - In rrc_top
+   * - placement
+     - R0 or MY, with the slice pins on the context's M4 tracks and the lower edge on the 8.64 um grid of the slice's rows
+     - as in Floorplan inside the block
+   * - supply
+     - M7 straps crossing the slice's M6 pins at x = 4.536 + 10.8k um (VDD) and 9.936 + 10.8k um (VSS) from its own left edge, and a drop of at most 0.75% inside the slice
+     - 0.55% VDD, 0.52% VSS (slice_signoff_10)
+   * - clock edge
+     - at most 60 ps at the slice's clk pin at SS
+     - 40.8 to 42.3 ps at SS, 33.4 to 35.2 ps at FF (own_checks_06)
+   * - drive and load
+     - inputs driven by a BUFx4_ASAP7_75t_R or a stronger cell, outputs loaded with at most 4 fF
+     - not measured
+   * - port timing
+     - in each copy and group, a need no larger than the -max at SS and an allow no smaller than the -min at FF, from flat timing of the functional mode ('Slice port budgets', section 'Method')
+     - largest need 562.3 ps (``cmb_`` of u_slice2, -max 580), smallest allow -30.1 ps (``cmb_`` of u_slice1, -min -35), in run own_checks_06
+   * - margins
+     - 27 ps of setup and 8 ps of hold uncertainty, 5% derate on the cells and 10% on the SRAMs
+     - the same in the top's constraints
+   * - protocol
+     - the request rules of Interface, section 'Slice ports'
+     - by the design of the top's sequencer and spine
+
+In the released layout the ``cmb_`` budgets are covered by 17.7 ps (-max) and 4.9 ps (-min). Every other group keeps at least 67 ps of its -max (``app_`` of u_slice0, 466.5 ps) and needs no -min below 27.8 ps (``cnt_`` of u_slice1).
+
+Timing model
+~~~~~~~~~~~~
+
+The slice's timing views model it at its pins, so that the top can be timed without the slice's netlist. Each corner's view (slow at SS, typical at TT, fast at FF) is written from the routed database, its extraction and the functional constraints with propagated clocks, in a router session of its own, so that no setting of one corner carries into the next. The constraints are read without their driving cells, so that each input is modelled over the transition that the context delivers, and without the load on the clock port, which stands for the top's wire and would otherwise be added to the slice's own clock pin. scan_en is left free in these sessions rather than held at 0. The block's own views are written per corner in the same way, without driving cells, on the slice's view of the same corner.
+
+The views have these limits:
+
+- They are written from the functional constraints only. The block's shift-mode timing reads the same views, which agreed with flat timing there as closely as in the functional mode.
+- One extraction of the routed slice annotates all three corners.
+- The SRAM has a typical model only, which every corner's view uses with its 10% derate.
+- They hold only in a context that meets the budget set above.
+
+Flat timing across both levels, with the netlists and extractions of both, remains the reference, and it passed with +33.3 ps of setup and +8.1 ps of hold in run own_checks_06. The views are timed on the same extraction as sign-off's. On the router's own extraction, which gives the slice's nets about 6% more capacitance, they had been up to 5.5 ps optimistic on output hold (run Slice timing views against flat timing). ``make model-timing`` compares the views with flat timing through the same slice pins, for every port group in each of the four placements, in both modes at SS and FF, and fails where a view is more than 5 ps optimistic. In run own_checks_06 the largest differences, view minus flat slack over the four placements, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup (ps)
+     - SS hold (ps)
+     - FF setup (ps)
+     - FF hold (ps)
+   * - inputs (``seq_``, ``cap_``, ``pri_``, ``app_``, ``wgt_``, rst_n, ``scan_``)
+     - +0.7 to +1.5
+     - -2.9 to -1.9
+     - +0.9 to +1.6
+     - -1.9 to -1.3
+   * - outputs (``pri_``, ``cmb_``, ``cnt_``, ``scan_``)
+     - -4.0 to -2.6
+     - +1.5 to +2.7
+     - -2.5 to +0.7
+     - +1.0 to +2.1
+
+A positive difference means that the view is optimistic. The view gives the top's clock net the slice's clock pin as one lumped load of 12.1 fF, so the clock reaches the view's pin about 1 to 2 ps later than the slice's first clock buffer flat. Inputs therefore read slightly optimistic for setup, outputs slightly optimistic for hold. A context that reuses the views should keep at least 3 ps of hold margin on the slice's outputs, or time flat.
 
 Firmware sequence
 -----------------
