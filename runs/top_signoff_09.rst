@@ -77,8 +77,6 @@ The top's drc markers
 
 On its two bad inputs it failed, as ``make check-drc-markers-bad`` requires: a copy of four real markers with one moved 0.192 um off its pin (3 of 4 on pins, 1 elsewhere), and the top's placements with u_slice2 placed 2.16 um low (5,661 of 9,002 on pins, 3,341 elsewhere). Both bad-input runs are among make signoff's own checks.
 
-DRC_SEEDS_PARAGRAPH
-
 The check shows that each marker touches an SRAM M4 pin shape, not that it comes from a VIA45 pad. The supply pins repeat every 0.384 um across the macro, so an M4 fault of the top's own wiring that lay over an SRAM's supply pins would still count as on a pin, and a slice placement off by a multiple of 0.384 um in y would pass. The floorplan check holds the slice placements to their exact positions.
 
 Surviving mutants
