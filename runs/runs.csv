@@ -57,3 +57,26 @@ top_route_06,rrc_top,3051fcd,detailed route on the slice of slice_route_04,+41.2
 top_signoff_07,rrc_top,3051fcd,sign-off SIGNOFF OPEN (28 passed; drc open as a tool row; M4.W.3 9002); recorded,+41.2,0,+15.0,,9002,4397,88,top_signoff_07.rst
 own_checks_03,both,3051fcd,own checks on top_route_06 (flat +33.3 ps setup and +3.7 ps hold; skew 34.9 ps; insertion 382.4 ps),+33.3,0,+3.7,,,,,top_signoff_07.rst
 make_signoff_02,both,3051fcd,make signoff from a clean checkout (20.7 min on 14 threads; both final DEFs equal to slice_route_04 and top_route_06; slice PASS; top OPEN on drc; own checks pass),+41.2,0,+15.0,,9002,4397,88,top_signoff_07.rst
+function_04a,rrc_top,3051fcd,mutants with random starts and four-state trials on the survivors (all 28 of 30; control 20 of 20; 13 and 24 survive),,,,,,,,function_04.rst
+function_04b,rrc_slice,3051fcd,mutants with the prior and reset probes (all 29 of 30; control 17 of 20; 12 101 109 110 survive),,,,,,,,function_04.rst
+model_timing_01,both,3051fcd,slice views as built against flat timing on top_route_06 (largest optimism 5.5 ps; FAIL at 5 ps),,,,,,,,timing_model_01.rst
+model_timing_02,both,3051fcd,slice views on sign-off's extraction against flat timing on top_route_06 (largest optimism 2.1 ps),,,,,,,,timing_model_01.rst
+make_signoff_03,both,3051fcd,make signoff of commit 74f3097 from a clean clone on the new limits (both DEFs equal to slice_route_04 and top_route_06; goals met; slice PASS; top OPEN on drc; own checks pass),+41.2,0,+15.0,,9002,4397,87,top_signoff_09.rst
+slice_signoff_08,rrc_slice,3051fcd,sign-off SIGNOFF PASS on the new limits (die 18745 of 18850 um2; 7577 of 22800 cells),+38.0,0,+11.4,0,0,1378,65,top_signoff_09.rst
+top_signoff_08,rrc_top,3051fcd,sign-off SIGNOFF OPEN on the new limits (28 passed; drc open as a tool row; die 93568 of 94000 um2),+41.2,0,+15.0,,9002,4397,87,top_signoff_09.rst
+own_checks_04,both,3051fcd,own checks of make_signoff_03 (flat +33.3 ps setup and +3.7 ps hold),+33.3,0,+3.7,,,,,top_signoff_09.rst
+make_signoff_04,both,3051fcd,make signoff of commit a0610db from a clean clone with the views on sign-off's extraction (21.3 min on 10 threads; slice DEF equal to slice_route_04; top routed again),+44.9,0,+14.3,,9002,4395,87,top_signoff_09.rst
+top_route_07,rrc_top,3051fcd,detailed route on the slice views from sign-off's extraction,,,,,0,4395,87,top_signoff_09.rst
+slice_signoff_09,rrc_slice,3051fcd,sign-off SIGNOFF PASS,+38.0,0,+11.4,0,0,1378,65,top_signoff_09.rst
+top_signoff_09,rrc_top,3051fcd,sign-off SIGNOFF OPEN (28 passed; drc open as a tool row; all 9002 markers on SRAM pins by make check-drc-markers),+44.9,0,+14.3,,9002,4395,87,top_signoff_09.rst
+own_checks_05,both,3051fcd,own checks of make_signoff_04 (flat +33.3 ps setup and +8.1 ps hold; skew 32.9 ps; insertion 380.3 ps),+33.3,0,+8.1,,,,,top_signoff_09.rst
+model_timing_05,both,3051fcd,slice views against flat timing on slice_route_04 and top_route_07 (largest optimism 2.7 ps),,,,,,,,timing_model_01.rst
+drc_seed_02,rrc_top,3051fcd,sign-off drc with seed 2 on top_route_07 (8949 markers of M4.W.3; all on SRAM M4 pins by make check-drc-markers),,,,,8949,,,release_1_0.rst
+slice_drc_seed_02,rrc_slice,3051fcd,sign-off drc with seed 2 on slice_route_04 (pass; 40 of 198 windows),,,,,0,,,release_1_0.rst
+slice_drc_seed_03,rrc_slice,3051fcd,sign-off drc with seed 3 on slice_route_04 (pass; 40 of 198 windows),,,,,0,,,release_1_0.rst
+make_signoff_05,both,3051fcd,release 1.0: make signoff of commit cdf4d9a from a clean clone (35.3 min on 12 threads beside two drc runs; both DEFs equal to slice_route_04 and top_route_07),+44.9,0,+14.3,,9002,4395,87,release_1_0.rst
+slice_signoff_10,rrc_slice,3051fcd,release 1.0 sign-off SIGNOFF PASS (29 passed; lock passed; goal 18745 of 18850 um2),+38.0,0,+11.4,0,0,1378,65,release_1_0.rst
+top_signoff_10,rrc_top,3051fcd,release 1.0 sign-off SIGNOFF OPEN (29 passed; drc open as a tool row; goal 93568 of 94000 um2),+44.9,0,+14.3,,9002,4395,87,release_1_0.rst
+own_checks_06,both,3051fcd,release 1.0 own checks (flat +33.3 ps setup and +8.1 ps hold; views 2.7 ps; drc markers 9002 on SRAM pins; all pass),+33.3,0,+8.1,,,,,release_1_0.rst
+slice_release_10,rrc_slice,3051fcd,release 1.0 run with the release bars: SIGNOFF PASS (5.2 min),+38.0,0,+11.4,0,0,1378,65,release_1_0.rst
+top_release_10,rrc_top,3051fcd,release 1.0 run with the release bars: SIGNOFF FAIL on the open drc row alone (16.9 min),+44.9,0,+14.3,,9002,4395,87,release_1_0.rst
