@@ -127,6 +127,56 @@ The corrected view rules then went into the flow, and ``make signoff`` rebuilt b
    shift fast hold        2.1 ps
    MODEL TIMING PASS
 
+The release run (own_checks_06 of release 1.0, on the same layouts) gave the same table. Its functional mode, view minus flat slack in ps for each group and copy, reads as follows (shift mode is equal within 0.1 ps):
+
+.. code-block:: text
+
+   group      copy      SS setup  SS hold FF setup  FF hold
+   seq_ inp   u_slice0       1.5     -2.4      1.4     -1.7
+   seq_ inp   u_slice1       1.4     -2.4      1.4     -1.6
+   seq_ inp   u_slice2       1.4     -2.4      1.4     -1.8
+   seq_ inp   u_slice3       1.5     -2.3      1.4     -1.8
+   cap_ inp   u_slice0       1.3     -2.3      1.4     -1.7
+   cap_ inp   u_slice1       1.3     -2.3      1.3     -1.6
+   cap_ inp   u_slice2       1.3     -2.3      1.3     -1.8
+   cap_ inp   u_slice3       1.5     -2.3      1.5     -1.7
+   pri_ inp   u_slice0       1.5     -2.0      1.5     -1.5
+   pri_ inp   u_slice1       1.3     -1.9      1.2     -1.3
+   pri_ inp   u_slice2       0.7     -2.0      0.9     -1.5
+   pri_ inp   u_slice3       1.5     -2.0      1.5     -1.4
+   pri_ out   u_slice0      -2.9      2.1     -1.7      1.3
+   pri_ out   u_slice1      -2.9      1.5     -2.2      1.3
+   pri_ out   u_slice2      -2.9      1.6     -1.9      1.2
+   pri_ out   u_slice3      -3.7      1.8     -2.0      1.4
+   cmb_ out   u_slice0      -2.8      1.5     -2.0      1.0
+   cmb_ out   u_slice1      -2.8      1.6     -2.1      1.1
+   cmb_ out   u_slice2      -2.8      1.6     -2.2      1.2
+   cmb_ out   u_slice3      -3.1      1.6     -2.3      1.7
+   app_ inp   u_slice0       1.5     -2.4      1.4     -1.8
+   app_ inp   u_slice1       1.5     -2.4      1.4     -1.7
+   app_ inp   u_slice2       1.5     -2.4      1.5     -1.8
+   app_ inp   u_slice3       1.5     -2.3      1.5     -1.8
+   wgt_ inp   u_slice0       1.2     -2.1      1.2     -1.6
+   wgt_ inp   u_slice1       1.2     -2.2      1.2     -1.5
+   wgt_ inp   u_slice2       1.1     -2.1      1.3     -1.6
+   wgt_ inp   u_slice3       1.2     -2.2      1.3     -1.7
+   cnt_ out   u_slice0      -2.8      1.5     -2.1      1.5
+   cnt_ out   u_slice1      -3.6      1.7     -2.4      1.5
+   cnt_ out   u_slice2      -2.7      1.5     -2.1      1.5
+   cnt_ out   u_slice3      -3.5      1.7     -2.5      1.4
+   rst_n inp  u_slice0       1.4     -2.3      1.5     -1.8
+   rst_n inp  u_slice1       1.1     -2.1      1.1     -1.5
+   rst_n inp  u_slice2       1.1     -2.0      1.0     -1.6
+   rst_n inp  u_slice3       1.0     -2.1      1.1     -1.6
+   scan_ inp  u_slice0       1.5     -2.4      1.5     -1.8
+   scan_ inp  u_slice1       1.5     -2.9      1.5     -1.7
+   scan_ inp  u_slice2       1.5     -2.6      1.5     -1.9
+   scan_ inp  u_slice3       1.5     -2.3      1.6     -1.8
+   scan_ out  u_slice0      -2.8      2.7     -1.1      2.1
+   scan_ out  u_slice1      -2.6      1.5     -2.2      1.4
+   scan_ out  u_slice2      -4.0      1.9      0.7      1.8
+   scan_ out  u_slice3      -3.2      1.5     -0.7      1.4
+
 The largest single figure is 2.8 ps of hold on u_slice2/cmb_data[5] and [10] at SS. Flat hold at FF rose from +3.7 ps (own_checks_03) to +8.1 ps (own_checks_05), since the top's tree no longer balances against slice latencies that were 4 ps too late. The check now runs among make signoff's own checks.
 
 Not checked
