@@ -428,7 +428,7 @@ In the released layout the ``cmb_`` budgets are covered by 17.7 ps (-max) and 4.
 Timing model
 ~~~~~~~~~~~~
 
-The slice's timing views model it at its pins, so that the top can be timed without the slice's netlist. Each corner's view (slow at SS, typical at TT, fast at FF) is written from the routed database, its extraction and the functional constraints with propagated clocks, in a router session of its own, so that no setting of one corner carries into the next. The constraints are read without their driving cells, so that each input is modelled over the transition that the context delivers, and without the load on the clock port, which stands for the top's wire and would otherwise be added to the slice's own clock pin. scan_en is left free in these sessions rather than held at 0. The block's own views are written per corner in the same way, without driving cells, on the slice's view of the same corner.
+The slice's timing views model it at its pins, so that the top can be timed without the slice's netlist. Each corner's view (slow at SS, typical at TT, fast at FF) is written from the routed database, the extraction that sign-off makes of it and the functional constraints with propagated clocks, in a router session of its own, so that no setting of one corner carries into the next. The constraints are read without their driving cells, so that each input is modelled over the transition that the context delivers, and without the load on the clock port, which stands for the top's wire and would otherwise be added to the slice's own clock pin. scan_en is left free in these sessions rather than held at 0. The block's own views are written per corner in the same way, without driving cells, on the slice's view of the same corner. They were not compared with flat timing.
 
 The views have these limits:
 
