@@ -18,7 +18,7 @@ The specification's limits changed at the RTL freeze. The slice's ceiling is now
    goals die_area_um2 pass 93568 (at most 94000)
    SIGNOFF OPEN rrc_top (not signed off): 28 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The lock check is not applicable in these runs because they ran from clones outside the project's own folder, where the locked files cannot be reached. The signoff/ folder holds the locked limits unchanged, which the lock check of CI confirms.
+The lock check is not applicable in these runs because they ran from clones outside the project's own folder, where the locked files cannot be reached. The signoff/ folder holds the locked limits unchanged, which the lock check of the release runs confirms (runs/release_1_0.rst).
 
 Before and after
 ----------------
