@@ -84,6 +84,15 @@ Surviving mutants
 
 The six survivors (slice 12, 101, 109 and 110, top 13 and 24) got the further tests of runs/function_04.rst. Top 13 is caught by the four-state runs and the reset check from X, and top 24 by the spine's latency assertion. CI now patches both faults into a copy and requires those tests to fail there, and it runs the same tests on the RTL. The sign-off's check simulates two-state without assertions, so both still survive there. Slice 12 and 101 show only on dec_llr_data while its valid is low, which the specification allows to be X, and 109 and 110 only between words. Those four stay listed.
 
+Clean-ups
+---------
+
+The top's drop analysis took about 300 typed feed points. signoff/bumps.py now writes them from the bump pitch (43.2 um), the pad (16 um) and the feed points a bump (4), on the M9 straps that it reads from the routed DEF (``make power-sources-top``). Its output equals the typed points in number and order, and the drop analysis gave the same figures to the last digit on the layout of top_signoff_07 (0.74571% VDD, 1.2451% VSS) and the same voltage files. On the released layout its output equals the block in signoff/rrc_top.toml again. It stopped with an error on a DEF without M9 straps, on the slice's DEF, on pitches of 40, 32.4 and 21.6 um, on a 24 um pad and on the horizontal M8 straps.
+
+The slice and the top now share one scan swap script. Both levels built with it came out byte for byte as before (DEFs and chain files, compared with the build of make_signoff_03). The stitch scripts stay apart, since the slice cuts its chains by x and orders them by distance alone, while the top cuts by y and walks one clock gate's flops at a time. A merged stitch script reproduced the top but moved 1,225 of the slice's 1,750 flops to other chains.
+
+make handoff writes a manifest (scripts/handoff_manifest.py). On a build without the block's timing views and the budget reports it stopped and named the six missing files.
+
 Not run or not met
 ------------------
 
