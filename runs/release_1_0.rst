@@ -10,7 +10,7 @@ Release 1.0 was built from a clean clone of commit cdf4d9a, in a folder beside t
    signoff run signoff/rrc_slice.toml --release -j 12 --out build/release/rrc_slice    5.2 min
    signoff run signoff/rrc_top.toml --release -j 12 --out build/release/rrc_top        16.9 min
 
-make signoff shared the machine with one or two drc runs of other seeds (below) for most of its time, so its 35.3 minutes are longer than the 21 minutes of make_signoff_04 on 10 threads. A first attempt at the release runs also gave ``--record``, which the sign-off command refuses in a release run (SIGNOFF ERROR, exit 2). They were run again without it, and runs/signoff.csv was not rewritten. Its figures still pass the record check, which allows 2% of each figure and 2% of the period on a slack.
+make signoff shared the machine with one or two drc runs of other seeds (below) for most of its time, so its 35.3 minutes are longer than the 21 minutes of make_signoff_04 on 10 threads. A first attempt at the release runs also gave ``--record``, which the sign-off command refuses in a release run (SIGNOFF ERROR, exit 2). They were run again without it. Both levels were then signed off once more in the same clone with ``--record`` alone (slice_record_10, SIGNOFF PASS, and top_record_10, SIGNOFF OPEN on drc alone), so runs/signoff.csv now holds the release figures.
 
 Both final DEFs came out byte for byte as slice_route_04 and top_route_07 (make_signoff_04), so every figure of top_signoff_09 and own_checks_05 holds for the release. The runs of this record are named slice_signoff_10, top_signoff_10 and own_checks_06 (make signoff), and slice_release_10 and top_release_10 (the release runs).
 
@@ -245,4 +245,3 @@ Open or unchecked
 - The drc windows that no draw covered are unchecked at both levels.
 - Six mutants of the sign-off's draw survive (runs/function_04.rst). CI catches top 13 and 24 with tests that the sign-off's check does not count, and slice 12, 101, 109 and 110 stay listed.
 - The block's own timing views and the typical corner of the slice's views were not compared with flat timing.
-- runs/signoff.csv still holds the figures of slice_signoff_07 and top_signoff_07, which the release figures meet within the record check's tolerance.

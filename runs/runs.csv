@@ -80,3 +80,5 @@ top_signoff_10,rrc_top,3051fcd,release 1.0 sign-off SIGNOFF OPEN (29 passed; drc
 own_checks_06,both,3051fcd,release 1.0 own checks (flat +33.3 ps setup and +8.1 ps hold; views 2.7 ps; drc markers 9002 on SRAM pins; all pass),+33.3,0,+8.1,,,,,release_1_0.rst
 slice_release_10,rrc_slice,3051fcd,release 1.0 run with the release bars: SIGNOFF PASS (5.2 min),+38.0,0,+11.4,0,0,1378,65,release_1_0.rst
 top_release_10,rrc_top,3051fcd,release 1.0 run with the release bars: SIGNOFF FAIL on the open drc row alone (16.9 min),+44.9,0,+14.3,,9002,4395,87,release_1_0.rst
+slice_record_10,rrc_slice,3051fcd,release 1.0 sign-off with --record: SIGNOFF PASS; runs/signoff.csv renewed,+38.0,0,+11.4,0,0,1378,65,release_1_0.rst
+top_record_10,rrc_top,3051fcd,release 1.0 sign-off with --record: SIGNOFF OPEN on drc alone; runs/signoff.csv renewed,+44.9,0,+14.3,,9002,4395,87,release_1_0.rst

@@ -15,17 +15,17 @@ rrc_slice,timed_endpoints,8990
 rrc_slice,wire_length_um,94995.3
 rrc_top,bench_combine_cycles,768
 rrc_top,bench_lanes,12
-rrc_top,cell_area_um2,4397.3
+rrc_top,cell_area_um2,4394.92
 rrc_top,combine_lane_cycles,9216
 rrc_top,core_area_um2,91197.6
 rrc_top,die_area_um2,93567.7
 rrc_top,excepted_endpoints,8
 rrc_top,exceptions,10
-rrc_top,hold_slack_ns,0.014977
+rrc_top,hold_slack_ns,0.014274
 rrc_top,max_delays_ns,0.3
 rrc_top,period_ns,0.889
-rrc_top,power_mw,264.982
-rrc_top,setup_slack_ns,0.041245
+rrc_top,power_mw,264.962
+rrc_top,setup_slack_ns,0.044911
 rrc_top,synth_cells,15732
-rrc_top,timed_endpoints,35332
-rrc_top,wire_length_um,361628
+rrc_top,timed_endpoints,35338
+rrc_top,wire_length_um,359575
