@@ -83,7 +83,43 @@ The floorplan check of the top and the SLVT share (0% at both levels) passed as 
 More drc windows
 ----------------
 
-The sign-off drc runs on a fifth of each die's 10 um windows. Other draws of the same layouts were run with ``--only drc --seed N``. The slice passed with seeds 2 and 3 (40 of 198 windows each). The top with seed 2 reported 8,949 markers of M4.W.3, and ``make check-drc-markers`` on that run found all 8,949 on SRAM M4 pins and none elsewhere. A run of the top with seed 3 was stopped to free the machine for the release. The overlap between draws was not computed, so the top's two draws cover at most 384 of its 960 windows, and the rest is unchecked.
+The sign-off drc runs on a fifth of each die's 10 um windows. Other draws of the released layouts were run with ``--only drc --seed N`` (runs slice_drc_seed_02 and _03, drc_seed_02 to _04), and ``make check-drc-markers`` was run on each of the top's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Windows run
+     - Judged markers
+     - On SRAM M4 pins
+     - Elsewhere
+   * - rrc_slice, seeds 1 to 3
+     - 40 of 198 each
+     - 0
+     -
+     -
+   * - rrc_top, seed 1 (top_signoff_10)
+     - 192 of 960
+     - 9,002 of M4.W.3
+     - 9,002
+     - 0
+   * - rrc_top, seed 2
+     - 192 of 960
+     - 8,949 of M4.W.3
+     - 8,949
+     - 0
+   * - rrc_top, seed 3
+     - 192 of 960
+     - 8,564 of M4.W.3
+     - 8,564
+     - 0
+   * - rrc_top, seed 4
+     - 192 of 960
+     - 9,336 of M4.W.3
+     - 9,336
+     - 0
+
+No draw showed a judged rule other than M4.W.3. The draws overlap. Each window's own clip in the deck's input, located by the 10 um square that holds most of its shapes, puts the top's four draws at about 395 distinct windows of 960, so about 59% of the block was not checked. A first run of seed 3 was stopped while the release was built and was then run again. The overlap of the slice's draws was not computed, so they cover at most 120 of its 198 windows.
 
 Hand-off
 --------
@@ -242,6 +278,6 @@ Open or unchecked
 -----------------
 
 - The block's drc row stays open, and with it the block's release (signoff/pending). The marker check and the slice's own drc stand in.
-- The drc windows that no draw covered are unchecked at both levels.
+- The drc windows that no draw covered are unchecked: about 565 of the top's 960 and at least 78 of the slice's 198.
 - Six mutants of the sign-off's draw survive (runs/function_04.rst). CI catches top 13 and 24 with tests that the sign-off's check does not count, and slice 12, 101, 109 and 110 stay listed.
 - The block's own timing views and the typical corner of the slice's views were not compared with flat timing.

@@ -82,3 +82,5 @@ slice_release_10,rrc_slice,3051fcd,release 1.0 run with the release bars: SIGNOF
 top_release_10,rrc_top,3051fcd,release 1.0 run with the release bars: SIGNOFF FAIL on the open drc row alone (16.9 min),+44.9,0,+14.3,,9002,4395,87,release_1_0.rst
 slice_record_10,rrc_slice,3051fcd,release 1.0 sign-off with --record: SIGNOFF PASS; runs/signoff.csv renewed,+38.0,0,+11.4,0,0,1378,65,release_1_0.rst
 top_record_10,rrc_top,3051fcd,release 1.0 sign-off with --record: SIGNOFF OPEN on drc alone; runs/signoff.csv renewed,+44.9,0,+14.3,,9002,4395,87,release_1_0.rst
+drc_seed_03,rrc_top,3051fcd,sign-off drc with seed 3 on top_route_07 (8564 markers of M4.W.3; all on SRAM M4 pins by make check-drc-markers),,,,,8564,,,release_1_0.rst
+drc_seed_04,rrc_top,3051fcd,sign-off drc with seed 4 on top_route_07 (9336 markers of M4.W.3; all on SRAM M4 pins by make check-drc-markers),,,,,9336,,,release_1_0.rst
