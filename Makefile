@@ -70,7 +70,8 @@ $(SLICE_STAMPS)/synth: FORCE
 
 $(SLICE_STAMPS)/floorplan: FORCE
 	@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/config.mk flow/rrc_slice/pins.tcl flow/rrc_slice/macros.tcl \
-	  flow/rrc_slice/tapcell.tcl flow/rrc_slice/pdn.tcl flow/rrc_slice/m6_bands.tcl flow/scripts/dont_use.tcl \
+	  flow/rrc_slice/tapcell.tcl flow/rrc_slice/pdn.tcl flow/rrc_slice/post_pdn.tcl flow/rrc_slice/m6_bands.tcl \
+	  flow/rrc_slice/sram_pads.tcl flow/scripts/dont_use.tcl \
 	  flow/scripts/scan_swap.tcl,$(PLATFORM_DIR))
 
 $(SLICE_STAMPS)/place: FORCE

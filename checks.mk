@@ -12,7 +12,7 @@ CHECK_PNR = env -u FLOW_SCAN_FREE $(PNR_EXE) -no_init -threads $(THREADS) -exit
   flat-timing clock-tree
 
 own-checks: check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top flat-timing clock-tree \
-  budgets-top model-timing check-drc-markers check-drc-markers-bad
+  budgets-top model-timing check-drc-markers check-drc-markers-bad check-sram-pads-bad
 
 # top floorplan
 TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/placed.def
@@ -207,3 +207,20 @@ check-drc-markers-bad:
 	$(call drc_markers_bad,off_pin,tests/cases/drc_off_pin_violations.txt,tests/cases/drc_off_pin_report.json,$(DRC_MARKERS_TOP_DEF)) \
 	$(call drc_markers_bad,slice_moved,$(DRC_MARKERS_VIOLATIONS),$(DRC_MARKERS_REPORT),tests/cases/drc_slice_moved.def) \
 	if [ $$failed -eq 0 ]; then echo "DRC MARKERS BAD CASES PASS"; else echo "DRC MARKERS BAD CASES FAIL"; exit 1; fi
+
+# SRAM pads
+# The pad stage's check must fail on the grid as drawn before the stage. The
+# grid's settings are read from the slice's flow settings.
+SRAM_PADS_ODB ?= $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb
+slice_setting = $(shell sed -n 's/^export $(1) = //p' flow/rrc_slice/config.mk)
+
+.PHONY: check-sram-pads-bad
+
+check-sram-pads-bad: $(SLICE_RESULTS)/2_floorplan.odb
+	mkdir -p $(CHECKS_DIR)
+	@DESIGN_ODB=$(SRAM_PADS_ODB) \
+	  $(foreach v,M6_BAND_PERIOD M6_BAND_FREE MACRO_COLUMN_CHANNEL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y,$(v)=$(call slice_setting,$(v))) \
+	  $(CHECK_PNR) tests/cases/sram_pads_old_grid.tcl > $(CHECKS_DIR)/sram_pads_bad.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "FLW-0972" $(CHECKS_DIR)/sram_pads_bad.log; then \
+	  grep "FLW-0972" $(CHECKS_DIR)/sram_pads_bad.log | head -1; echo "SRAM PADS BAD CASE PASS"; \
+	else tail -5 $(CHECKS_DIR)/sram_pads_bad.log; echo "SRAM PADS BAD CASE FAIL: the check did not fail on the old grid"; exit 1; fi

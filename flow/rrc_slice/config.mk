@@ -32,7 +32,7 @@ export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/m6_bands.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 # 17.28 um is 270 M6 tracks and 64 rows, and the core holds ten periods; the
 # first 90 tracks of each stay free
 export M6_BAND_PERIOD = 17.28
