@@ -1,6 +1,6 @@
 # testbench runs in Verilator and in Poppy
 
-BENCH_DIR ?= /var/cache/giessenite/bench
+BENCH_DIR ?= $(BUILD_DIR)/bench
 BENCH_PERIOD ?= 0.889
 BENCH_THREADS ?= 4
 
