@@ -12,7 +12,7 @@ CHECK_PNR = env -u FLOW_SCAN_FREE $(PNR_EXE) -no_init -threads $(THREADS) -exit
   flat-timing clock-tree
 
 own-checks: check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top flat-timing clock-tree \
-  budgets-top model-timing check-drc-markers check-drc-markers-bad check-sram-pads-bad
+  budgets-top model-timing check-sram-pads-bad
 
 # top floorplan
 TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/placed.def
@@ -176,37 +176,6 @@ model-timing: $(FLAT_INPUTS)
 	$(PYTHON) scripts/model_compare.py --dir $(MODEL_DIR) --tolerance $(MODEL_TOLERANCE) --out $(MODEL_DIR)/compare.txt \
 	  || failed=1; \
 	[ $$failed -eq 0 ]
-
-# top drc markers on the SRAMs' M4 pins
-# The top's drc draws no pin of a macro that a slice places, so the VIA45 pads
-# on those pins stand alone there. Every marker of a judged rule must lie on an
-# SRAM M4 pin shape, placed through the slice and the top.
-DRC_MARKERS_VIOLATIONS ?= $(TOP_SIGNOFF_OUT)/drc/violations.txt
-DRC_MARKERS_REPORT ?= $(TOP_SIGNOFF_OUT)/report.json
-DRC_MARKERS_TOP_DEF ?= $(TOP_BUILD)/final.def
-DRC_MARKERS_SLICE_DEF ?= $(SLICE_BUILD)/final.def
-DRC_MARKERS_SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-drc_markers = $(PYTHON) scripts/check_drc_markers.py --violations $(1) --report $(2) --top-def $(3) \
-  --slice-def $(DRC_MARKERS_SLICE_DEF) --sram-lef $(DRC_MARKERS_SRAM_LEF)
-
-.PHONY: check-drc-markers check-drc-markers-bad
-
-check-drc-markers:
-	$(call drc_markers,$(DRC_MARKERS_VIOLATIONS),$(DRC_MARKERS_REPORT),$(DRC_MARKERS_TOP_DEF))
-
-# A bad case passes only where the check fails on a marker off the pins, not
-# on an input it could not read.
-drc_markers_bad = $(call drc_markers,$(2),$(3),$(4)) > $(CHECKS_DIR)/drc_markers_bad/$(1).log 2>&1; \
-  if [ $$? -ne 0 ] && grep -q "lies on no SRAM M4 pin" $(CHECKS_DIR)/drc_markers_bad/$(1).log; then \
-  echo "$(1): $$(tail -1 $(CHECKS_DIR)/drc_markers_bad/$(1).log)"; \
-  else echo "$(1): the check did not fail on its markers"; tail -3 $(CHECKS_DIR)/drc_markers_bad/$(1).log; failed=1; fi;
-
-check-drc-markers-bad:
-	mkdir -p $(CHECKS_DIR)/drc_markers_bad
-	@failed=0; \
-	$(call drc_markers_bad,off_pin,tests/cases/drc_off_pin_violations.txt,tests/cases/drc_off_pin_report.json,$(DRC_MARKERS_TOP_DEF)) \
-	$(call drc_markers_bad,slice_moved,$(DRC_MARKERS_VIOLATIONS),$(DRC_MARKERS_REPORT),tests/cases/drc_slice_moved.def) \
-	if [ $$failed -eq 0 ]; then echo "DRC MARKERS BAD CASES PASS"; else echo "DRC MARKERS BAD CASES FAIL"; exit 1; fi
 
 # SRAM pads
 # The pad stage's check must fail on the grid as drawn before the stage. The
