@@ -32,7 +32,7 @@ slice_corner_fast = FF
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice handoff-slice \
   ci-slice checks-slice early-slice check-floorplan-slice clock-latency-slice slvt-slice signoff-slice power-sources-slice \
-  picture-slice picture-route-slice clean-slice FORCE
+  picture-slice picture-route-slice picture-sram-pad clean-slice FORCE
 all: place-slice
 
 # content stamps
@@ -292,6 +292,12 @@ picture-route-slice: $(SLICE_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PNG=$(abspath doc/images/rrc_slice_route.png) \
 	  LEFS="$(LEFS)" WIRES=1 WIDTH=300 \
 	  openroad -no_init -exit flow/scripts/picture.tcl > $(SLICE_BUILD)/picture_route.log 2>&1
+
+# a close view of one strap landing on an SRAM supply pin, with the pin drawn from the SRAM's LEF
+picture-sram-pad: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.def
+	mkdir -p doc/images
+	$(PYTHON) scripts/pad_picture.py --gds $(SLICE_BUILD)/final.gds --def $(SLICE_BUILD)/final.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --png doc/images/rrc_slice_sram_pad.png
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a fault of the block's plan with a concrete failing case, the fix that the design now carries, and the test or run that covers it. Rows R1 to R10 are the findings of the plan's review, and rows S1 to S4 are faults of the plan that came to light while it was implemented. Testbench runs are named by their plusargs in the top's design description, and every run checks the handshake rules of 'Interface', section 'Resets', in every cycle.
+Each row below is a fault of the block's plan with a concrete failing case, the fix that the design now carries, and the test or run that covers it. Rows R1 to R10 are the findings of the plan's review, and rows S1 to S5 are faults of the plan or of the layout that came to light while it was implemented. Testbench runs are named by their plusargs in the top's design description, and every run checks the handshake rules of 'Interface', section 'Resets', in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -56,12 +56,12 @@ Each row below is a fault of the block's plan with a concrete failing case, the 
      - The top's M8 runs parallel to the slices' M6 supply pins and lands on only one pair. The drop along each M6 pin between taps is counted in neither level's run, and a 2% top share is close to what a bump-fed mesh drops.
      - medium
      - M7 straps at a pitch that lands on the slices' M6 pins in all four placements. The 3% budget is split into 0.75% in the slice and 2.25% in the top. The slice's static IR run is fed at the points where the top's straps land.
-     - The static IR drop of both levels in sign-off: the slice fed only at the crossings of the top's M7 straps (0.55% VDD, 0.52% VSS, run slice_signoff_07), the top from bump-like sources on M9 with each slice's own power (0.75% VDD, 1.25% VSS, run top_signoff_07).
+     - The static IR drop of both levels in sign-off: the slice fed only at the crossings of the top's M7 straps (0.55% VDD, 0.52% VSS, run slice_signoff_12 of release 1.1), the top from bump-like sources on M9 with each slice's own power (0.96% VDD, 1.86% VSS, run top_signoff_12).
    * - R10
      - 245 + 350 = 595 ps leaves no margin, and a slice timed with a 20 ps clock edge runs 10 to 14 ps later with the 60 ps edge that the top delivers.
      - medium
      - The top's share of insertion delay is planned at 225 ps, and the slice constraints use the slowest clock transition that the top delivers at the slice pin.
-     - The clock report on the flat assembly (``make clock-tree``, run own_checks_06 of release 1.0): 380.3 ps from the block pin to the latest register at SS, a top share of 152 to 154 ps to the slice pins, 114 to 215 ps inside a slice, 41 to 42 ps of clock edge at the slice pins against the 60 ps that the slice assumes, and 32.9 ps of skew across both levels.
+     - The clock report on the flat assembly (``make clock-tree``, run own_checks_08 of release 1.1): 389.6 ps from the block pin to the latest register at SS, a top share of 157 to 158 ps to the slice pins, 118 to 223 ps inside a slice, 42 to 43 ps of clock edge at the slice pins against the 60 ps that the slice assumes, and 31.7 ps of skew across both levels.
    * - S1
      - A configuration reset in mid-pass reloads the request toggle from the acknowledge, so busy reads 0 while the core runs, and the acknowledge at the end of the pass looks like a new command with default fields.
      - high
@@ -76,9 +76,14 @@ Each row below is a fault of the block's plan with a concrete failing case, the 
      - Synchronizer stages that clear asynchronously assert the reset between clock edges, so the request toggle, the synchronous resets and the port gating can change inside a setup window of running logic.
      - medium
      - Each reset synchronizer is a plain two-stage synchronizer in its own domain, with no asynchronous clear, so the reset asserts and releases on clock edges only.
-     - Every run models the two-stage synchronizer exactly and checks each ready against it, so a reset that asserts early fails. The crossing check of sign-off passes on the routed top (runs top_signoff_07 and top_signoff_10).
+     - Every run models the two-stage synchronizer exactly and checks each ready against it, so a reset that asserts early fails. The crossing check of sign-off passes on the routed top (runs top_signoff_07, top_signoff_10 and top_signoff_12).
    * - S4
      - The two clocks are timed as if their pins rise together. A chip that delivers cfg_clk 60 ps after clk turns 5 ps of hold slack on a core to register-file path into -55 ps, and neither the block's sign-off nor the chip's timing model shows it.
      - medium
      - A skew of at most 30 ps between the clk and cfg_clk pins, either way, is an integration requirement ('Integration notes', section 'Clocks'). The top's constraints add it to the setup and hold uncertainty between the two clocks (57 ps and 38 ps).
      - The early sign-off run of the top's constraints, and the top's timing in sign-off once it is routed.
+   * - S5
+     - The block's drc (release 1.0, run top_signoff_10) found 9,002 markers of M4.W.3 in the 192 of its 960 windows that it ran, and other draws as many. Each was the M4 pad of a VIA45 array that the slice's macro grid draws where a 0.312 um M5 strap crosses an SRAM's M4 supply pin. The grid generator makes that pad the whole crossing, 96 nm tall, an even multiple of M4's 24 nm minimum width, which the rule forbids. The slice's own drc draws the SRAM's LEF pins under the pads and so passed. In the block the pins are not drawn, and the pads stood alone in the slice's GDS.
+     - medium
+     - A stage after the slice's grid (flow/rrc_slice/sram_pads.tcl) gives each of those 11,880 vias a 72 nm M4 pad flush with the pin's lower edge and moves its five cuts 12 nm down into the pad's middle, so that every M4 shape on a pin lies inside it with its edges on the 24 nm grid. The stage fails on any M4 shape over an SRAM supply pin that is an even multiple of 24 nm tall, off the grid or outside the pin. No option of the grid's via command changes that pad.
+     - The block's drc with seeds 1 to 4 on the layout of release 1.1: no judged marker, in 401 of its 960 windows (runs/sram_pads_01.rst). The slice's drc, whose stock markers keep the same ten rules. ``make check-sram-pads-bad`` runs the stage's check on the grid as drawn before the stage and requires it to fail (11,880 illegal shapes), in make signoff's own checks.
