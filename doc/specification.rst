@@ -232,7 +232,7 @@ The sizing parameter is LANES in rrc_pkg, the number of lanes per slice, set to 
 
 At 12 lanes the four slices handle 4 x 12 = 48 positions a cycle, which is one decoder beat, so a combine pass over 36,864 positions takes 768 cycles. A capture pass takes 2,304 cycles at one detector beat a cycle. The workload run of the top-level testbench prints FIGURE combine_cycles, the clock cycles of one combine pass with dec_llr_ready held high, counted from the first accepted beat to the last with both included, and FIGURE lanes. The goal is combine_cycles x lanes at most 9,216.
 
-The first estimate was about 24,000 cells per slice and 14,000 of the top's own, or 4 x 24,000 + 14,000 = 110,000 placed cells. The first synthesis of the slice at 12 lanes, the largest lane count allowed, gave 7,575 cells (run slice_synth_01), and the frozen RTL gives 7,582 (slice_signoff_07). The planned size of a slice is therefore about 7,600 cells, and its limit is twice that, 15,200 cells. The function is complete at this size, so the slice is neither padded nor cut. The top's own synthesis gives 15,732 cells (top_signoff_10), of which the output skid buffer alone holds about 13 x 288 = 3,744 bits.
+The first estimate was about 24,000 cells per slice and 14,000 of the top's own, or 4 x 24,000 + 14,000 = 110,000 placed cells. The first synthesis of the slice at 12 lanes, the largest lane count allowed, gave 7,575 cells (run slice_synth_01), and the frozen RTL gives 7,582 (slice_signoff_07). The planned size of a slice is therefore about 7,600 cells, and its limit is twice that, 15,200 cells. The function is complete at this size, so the slice is neither padded nor cut. The top's own synthesis gives 15,732 cells (top_signoff_12), of which the output skid buffer alone holds about 13 x 288 = 3,744 bits.
 
 .. list-table::
    :header-rows: 1
@@ -245,17 +245,17 @@ The first estimate was about 24,000 cells per slice and 14,000 of the top's own,
    * - rrc_slice
      - 24,000
      - 7,582
-     - 9,145
-     - slice_signoff_10
+     - 9,349
+     - slice_signoff_12
    * - rrc_top, own cells
      - 14,000
      - 15,732
-     - 22,371
-     - top_signoff_10
+     - 22,059
+     - top_signoff_12
    * - block
      - 110,000
      - 46,060
-     - 4 x 9,145 + 22,371 = 58,951
+     - 4 x 9,349 + 22,059 = 59,455
      -
 
 Combine pipeline

@@ -84,3 +84,23 @@ slice_record_10,rrc_slice,3051fcd,release 1.0 sign-off with --record: SIGNOFF PA
 top_record_10,rrc_top,3051fcd,release 1.0 sign-off with --record: SIGNOFF OPEN on drc alone; runs/signoff.csv renewed,+44.9,0,+14.3,,9002,4395,87,release_1_0.rst
 drc_seed_03,rrc_top,3051fcd,sign-off drc with seed 3 on top_route_07 (8564 markers of M4.W.3; all on SRAM M4 pins by make check-drc-markers),,,,,8564,,,release_1_0.rst
 drc_seed_04,rrc_top,3051fcd,sign-off drc with seed 4 on top_route_07 (9336 markers of M4.W.3; all on SRAM M4 pins by make check-drc-markers),,,,,9336,,,release_1_0.rst
+make_signoff_06,both,3051fcd,make signoff of commit 3c04db7 from a clean clone with 72 nm SRAM pads (26.7 min on 12 threads; own checks stopped at the old drc marker check's bad inputs),+28.4,0,+11.8,,0,4377,87,sram_pads_01.rst
+slice_signoff_11,rrc_slice,3051fcd,sign-off with 72 nm SRAM pads: SIGNOFF PASS (drop 0.552/0.521%; stock drc markers in the same rules less M4.S.4),+28.2,0,+6.1,0,0,1404,65,sram_pads_01.rst
+top_signoff_11,rrc_top,3051fcd,sign-off on the slice with 72 nm SRAM pads: SIGNOFF PASS (drc passes with seed 1; the pending row was still listed),+28.4,0,+11.8,,0,4377,87,sram_pads_01.rst
+own_checks_07,both,3051fcd,own checks of make_signoff_06 (flat +21.9 ps setup and +1.0 ps hold; views 1.8 ps; stopped at check-drc-markers-bad with no markers left),+21.9,0,+1.0,,,,,sram_pads_01.rst
+drc_seed_05,rrc_top,3051fcd,sign-off drc with seed 2 on top_signoff_11 (pass; 192 of 960 windows),,,,,0,,,sram_pads_01.rst
+drc_seed_06,rrc_top,3051fcd,sign-off drc with seed 3 on top_signoff_11 (pass; 192 of 960 windows),,,,,0,,,sram_pads_01.rst
+drc_seed_07,rrc_top,3051fcd,sign-off drc with seed 4 on top_signoff_11 (pass; 192 of 960 windows; 401 distinct windows in seeds 1 to 4),,,,,0,,,sram_pads_01.rst
+make_signoff_07,both,3051fcd,release 1.1: make signoff of commit ade3ec2 from a clean clone (22.8 min on 12 threads; both DEFs equal to make_signoff_06),+28.4,0,+11.8,,0,4377,87,release_1_1.rst
+slice_signoff_12,rrc_slice,3051fcd,release 1.1 sign-off SIGNOFF PASS (29 passed; lock passed; goal 18745 of 18850 um2),+28.2,0,+6.1,0,0,1404,65,release_1_1.rst
+top_signoff_12,rrc_top,3051fcd,release 1.1 sign-off SIGNOFF PASS (30 passed; lock passed; goal 93568 of 94000 um2),+28.4,0,+11.8,,0,4377,87,release_1_1.rst
+own_checks_08,both,3051fcd,release 1.1 own checks (flat +21.9 ps setup and +1.0 ps hold; views 1.8 ps; SRAM pad check fails on the old grid as required; all pass),+21.9,0,+1.0,,,,,release_1_1.rst
+slice_release_12,rrc_slice,3051fcd,release 1.1 run with the release bars: SIGNOFF PASS (7.8 min),+28.2,0,+6.1,0,0,1404,65,release_1_1.rst
+top_release_12,rrc_top,3051fcd,release 1.1 run with the release bars: SIGNOFF PASS (13.2 min),+28.4,0,+11.8,,0,4377,87,release_1_1.rst
+slice_record_12,rrc_slice,3051fcd,release 1.1 sign-off with --record: SIGNOFF PASS; runs/signoff.csv renewed,+28.2,0,+6.1,0,0,1404,65,release_1_1.rst
+make_signoff_08,both,3051fcd,release 1.1 rebuilt: make signoff of commit ade3ec2 again from an empty build folder after the first was lost (19.7 min on 12 threads; both DEFs equal to make_signoff_07),+28.4,0,+11.8,,0,4377,87,release_1_1.rst
+slice_signoff_13,rrc_slice,3051fcd,release 1.1 rebuilt: SIGNOFF PASS (29 passed; same figures as slice_signoff_12),+28.2,0,+6.1,0,0,1404,65,release_1_1.rst
+top_signoff_13,rrc_top,3051fcd,release 1.1 rebuilt: SIGNOFF PASS (30 passed; drc 768 s; same figures as top_signoff_12),+28.4,0,+11.8,,0,4377,87,release_1_1.rst
+own_checks_09,both,3051fcd,own checks of make_signoff_08 (flat +21.9 ps setup and +1.0 ps hold; all pass),+21.9,0,+1.0,,,,,release_1_1.rst
+top_record_12,rrc_top,3051fcd,release 1.1 sign-off with --record on the build of make_signoff_08: SIGNOFF PASS (16.1 min); runs/signoff.csv renewed,+28.4,0,+11.8,,0,4377,87,release_1_1.rst
+ci_01,both,3051fcd,.ci/run on a clean clone of commit dc80a84 with CI=true and an empty HOME: pass (5.4 min),,,,,,,,release_1_1.rst
