@@ -86,4 +86,4 @@ Each row below is a fault of the block's plan with a concrete failing case, the 
      - The block's drc (release 1.0, run top_signoff_10) found 9,002 markers of M4.W.3 in the 192 of its 960 windows that it ran, and other draws as many. Each was the M4 pad of a VIA45 array that the slice's macro grid draws where a 0.312 um M5 strap crosses an SRAM's M4 supply pin. The grid generator makes that pad the whole crossing, 96 nm tall, an even multiple of M4's 24 nm minimum width, which the rule forbids. The slice's own drc draws the SRAM's LEF pins under the pads and so passed. In the block the pins are not drawn, and the pads stood alone in the slice's GDS.
      - medium
      - A stage after the slice's grid (flow/rrc_slice/sram_pads.tcl) gives each of those 11,880 vias a 72 nm M4 pad flush with the pin's lower edge and moves its five cuts 12 nm down into the pad's middle, so that every M4 shape on a pin lies inside it with its edges on the 24 nm grid. The stage fails on any M4 shape over an SRAM supply pin that is an even multiple of 24 nm tall, off the grid or outside the pin. No option of the grid's via command changes that pad.
-     - The block's drc with seeds 1 to 4 on the layout of release 1.1: no judged marker, in 401 of its 960 windows (runs/sram_pads_01.rst). The slice's drc, whose stock markers keep the same ten rules. ``make check-sram-pads-bad`` runs the stage's check on the grid as drawn before the stage and requires it to fail (11,880 illegal shapes), in make signoff's own checks.
+     - The block's drc with seeds 1 to 8 on the layout of release 1.1: no judged marker, in 570 of its 960 windows (runs/sram_pads_01.rst and runs/release_1_1.rst). The slice's drc with seeds 1 to 9 (117 of 198 windows): no judged marker, and stock markers only in rules that release 1.0's slice already had. ``make check-sram-pads-bad`` runs the stage's check on the grid as drawn before the stage and requires it to fail (11,880 illegal shapes), in make signoff's own checks.

@@ -1,5 +1,5 @@
 Short core resets and the slice's mutant survivors
-=================================================
+==================================================
 
 The sign-off command ran the mutant checks of rrc_slice and rrc_top (``--only mutants -j 4``) on the RTL of commit b3a0705, once with the testbench as it stood and once with the changes below, and then the lock, design, bench, coverage and mutant checks of rrc_top. The slice's check mutates slice 0 of the top and runs only test=retry and test=workload, the two runs that the slice's design description names, so a test that lives only in another run cannot catch a slice mutant.
 

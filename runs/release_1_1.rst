@@ -239,6 +239,22 @@ CI
 
 ``.ci/run`` ran on a clean clone of commit dc80a84, which changes only the records and documents of ade3ec2 and adds a picture target, with CI=true, an empty HOME and a new build folder (run ci_01). It called ``make ci`` and passed in 321 s (5.4 min): the test vectors against the reference model, the sign-off command's lock, design, coverage, bench and mutant checks on the RTL (SIGNOFF PARTIAL, as the RTL alone leaves the layout checks unrun), the slice through global placement with its checks and equivalence, the early checks, the four-state and assertion runs, the reset check from X and the runs that catch survivors 13 and 24.
 
+More drc draws
+--------------
+
+The sign-off drc runs its deck on a fifth of each die's windows, drawn by ``--seed``. After the release, the rebuilt layout (make_signoff_08, byte for byte that of the release) was drawn again with ``signoff run signoff/NAME.toml --only drc --seed N``: the block with seeds 2 to 8 (runs drc_seed_08 to drc_seed_14, 3 or 4 threads each, three or four side by side, 1,650 to 2,219 s), and the slice with seeds 2 to 9 (runs slice_drc_seed_04 to slice_drc_seed_11, one thread each, 762 to 972 s). Seed 1 is the draw of top_signoff_13 and slice_signoff_13. Every draw passed, with no judged marker. The block's draws with seeds 2 to 4 gave the same marker counts as drc_seed_05 to drc_seed_07 on the layout of make_signoff_06, so a seed draws the same windows each time. ``scripts/drc_windows.py`` counted the distinct windows:
+
+.. code-block:: text
+
+   rrc_top    seed   1    2    3    4    5    6    7    8
+              new  192   87   67   55   47   51   41   30    570 of 960 windows (59.4%)
+   rrc_slice  seed   1    2    3    4    5    6    7    8    9
+              new   40   17   13   10    8   10    9    6    4    117 of 198 windows (59.1%)
+
+Each new seed adds fewer windows, so the draw does not reach the whole die soon; 390 of the block's windows and 81 of the slice's were never drawn.
+
+The stock markers, which the sign-off command does not judge, lie in the same rules in every draw. The block's are the 16 rules of top_signoff_11, with GATE.S.1 at 33 markers in each draw (seed 5 has no V1.S.4 marker and so 15 rules). The slice's are the 10 rules of slice_signoff_11. Seeds 5 and 9 also draw one M4.S.4 marker, at (98.116, 28.896) um in the logic east of the SRAM columns, where the M4 pads of a VIA34 and a VIA45 that the router stacked on a signal wire start 6 nm apart. So M4.S.4 is still in the layout, and slice_signoff_11 lists one rule fewer than release 1.0 only because its draw missed it. It has nothing to do with the SRAM supply pins: release 1.0's seed 1 had 5 markers of the same stock rule.
+
 Changes since release 1.0
 -------------------------
 
@@ -251,7 +267,7 @@ Changes since release 1.0
 Open and unchecked
 ------------------
 
-- The sign-off drc samples a fifth of each die. The block's four draws covered 401 of 960 windows, and the slice's one draw on this layout 40 of 198. The rest is unchecked.
+- The sign-off drc samples a fifth of each die. The block's eight draws covered 570 of its 960 windows, and the slice's nine draws 117 of its 198 (More drc draws). The rest is unchecked.
 - Flat hold passes by 1.0 ps on one port path (scan_in[19] into the spine at FF), which sign-off reads at +11.8 ps.
 - The six surviving mutants of release 1.0 survive (runs/function_04.rst).
 - The block's own timing views and the typical corner of the slice's views were not compared with flat timing.

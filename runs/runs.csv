@@ -104,3 +104,18 @@ top_signoff_13,rrc_top,3051fcd,release 1.1 rebuilt: SIGNOFF PASS (30 passed; drc
 own_checks_09,both,3051fcd,own checks of make_signoff_08 (flat +21.9 ps setup and +1.0 ps hold; all pass),+21.9,0,+1.0,,,,,release_1_1.rst
 top_record_12,rrc_top,3051fcd,release 1.1 sign-off with --record on the build of make_signoff_08: SIGNOFF PASS (16.1 min); runs/signoff.csv renewed,+28.4,0,+11.8,,0,4377,87,release_1_1.rst
 ci_01,both,3051fcd,.ci/run on a clean clone of commit dc80a84 with CI=true and an empty HOME: pass (5.4 min),,,,,,,,release_1_1.rst
+slice_drc_seed_04,rrc_slice,3051fcd,sign-off drc with seed 2 on slice_signoff_13 (pass; 40 of 198 windows, 17 new; 21812 stock markers),,,,,0,,,release_1_1.rst
+slice_drc_seed_05,rrc_slice,3051fcd,sign-off drc with seed 3 on slice_signoff_13 (pass; 40 of 198 windows, 13 new; 21006 stock markers),,,,,0,,,release_1_1.rst
+slice_drc_seed_06,rrc_slice,3051fcd,sign-off drc with seed 4 on slice_signoff_13 (pass; 40 of 198 windows, 10 new; 21150 stock markers),,,,,0,,,release_1_1.rst
+slice_drc_seed_07,rrc_slice,3051fcd,sign-off drc with seed 5 on slice_signoff_13 (pass; 40 of 198 windows, 8 new; 20650 stock markers in 11 rules, one of them M4.S.4),,,,,0,,,release_1_1.rst
+slice_drc_seed_08,rrc_slice,3051fcd,sign-off drc with seed 6 on slice_signoff_13 (pass; 40 of 198 windows, 10 new; 22017 stock markers),,,,,0,,,release_1_1.rst
+slice_drc_seed_09,rrc_slice,3051fcd,sign-off drc with seed 7 on slice_signoff_13 (pass; 40 of 198 windows, 9 new; 21245 stock markers),,,,,0,,,release_1_1.rst
+slice_drc_seed_10,rrc_slice,3051fcd,sign-off drc with seed 8 on slice_signoff_13 (pass; 40 of 198 windows, 6 new; 21955 stock markers),,,,,0,,,release_1_1.rst
+slice_drc_seed_11,rrc_slice,3051fcd,sign-off drc with seed 9 on slice_signoff_13 (pass; 40 of 198 windows, 4 new; 21262 stock markers in 11 rules, one of them M4.S.4; 117 distinct windows in seeds 1 to 9),,,,,0,,,release_1_1.rst
+drc_seed_08,rrc_top,3051fcd,sign-off drc with seed 2 on top_signoff_13 (pass; 192 of 960 windows, 87 new),,,,,0,,,release_1_1.rst
+drc_seed_09,rrc_top,3051fcd,sign-off drc with seed 3 on top_signoff_13 (pass; 192 of 960 windows, 67 new),,,,,0,,,release_1_1.rst
+drc_seed_10,rrc_top,3051fcd,sign-off drc with seed 4 on top_signoff_13 (pass; 192 of 960 windows, 55 new),,,,,0,,,release_1_1.rst
+drc_seed_11,rrc_top,3051fcd,sign-off drc with seed 5 on top_signoff_13 (pass; 192 of 960 windows, 47 new),,,,,0,,,release_1_1.rst
+drc_seed_12,rrc_top,3051fcd,sign-off drc with seed 6 on top_signoff_13 (pass; 192 of 960 windows, 51 new),,,,,0,,,release_1_1.rst
+drc_seed_13,rrc_top,3051fcd,sign-off drc with seed 7 on top_signoff_13 (pass; 192 of 960 windows, 41 new),,,,,0,,,release_1_1.rst
+drc_seed_14,rrc_top,3051fcd,sign-off drc with seed 8 on top_signoff_13 (pass; 192 of 960 windows, 30 new; 570 distinct windows in seeds 1 to 8),,,,,0,,,release_1_1.rst

@@ -1,5 +1,5 @@
 Clock insertion delay and SLVT share of the routed slice
-=======================================================
+========================================================
 
 Two targets of the specification are not measured by sign-off at the slice level: the clock insertion delay inside a slice (at most 350 ps) and the share of SLVT cells (at most 35% of cells). Each has a script and a make target, and each was run on the routed slice of slice_signoff_01 and once on an input that must fail.
 

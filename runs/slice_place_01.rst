@@ -6,9 +6,9 @@ The netlist of slice_synth_01 (RTL 0002ed9) was taken through floorplan, scan sw
 Floorplan as built
 ------------------
 
-The twelve macros stand upright and mirrored (MY) in three columns at x = 0.864, 22.464 and 44.064 um, one column per bank counted from the west edge, with a pin channel of 4.88 um east of each. The rows from the south hold slot 0, slot 1, slot 2 and the extrinsic store, at y = 2.16, 45.36, 88.56 and 131.76 um. The three stored reads feed the combine path, the critical one, whose cmb_ and app_ pins lie on the lower half of the spine-facing edge, so they take the lower rows; the extrinsic store is read for priors, whose pins lie at the top of the edge, and takes the top row. Rows keep 0.5 um from the macro sides and 0.54 um from their ends, and every one of the 1,920 row pieces holds a tap.
+The twelve macros stand upright and mirrored (MY) in three columns at x = 0.864, 22.464 and 44.064 um, one column per bank counted from the west edge, with a pin channel of 4.88 um east of each. The rows from the south hold slot 0, slot 1, slot 2 and the extrinsic store, at y = 2.16, 45.36, 88.56 and 131.76 um. The three stored reads feed the combine path, the critical one, whose ``cmb_`` and ``app_`` pins lie on the lower half of the spine-facing edge, so they take the lower rows; the extrinsic store is read for priors, whose pins lie at the top of the edge, and takes the top row. Rows keep 0.5 um from the macro sides and 0.54 um from their ends, and every one of the 1,920 row pieces holds a tap.
 
-All 314 signal pins lie on M4 on the east edge: cmb_, app_, seq_ and cnt_ in the lower half, wgt_ just below the middle, clk at the middle (87.47 um), rst_n, scan_en and the eight scan pins just above it, then cap_ and pri_ to the north. The supply pins are the M6 straps.
+All 314 signal pins lie on M4 on the east edge: ``cmb_``, ``app_``, ``seq_`` and ``cnt_`` in the lower half, ``wgt_`` just below the middle, clk at the middle (87.47 um), rst_n, scan_en and the eight scan pins just above it, then ``cap_`` and ``pri_`` to the north. The supply pins are the M6 straps.
 
 The grid has M1 and M2 rails, M5 straps at 5.4 um, placed so that a VDD and VSS pair runs in every pin channel, M5 straps over each macro on its M4 supply pins, and horizontal M6 straps. The M6 pattern repeats every 17.28 um (270 M6 tracks, 64 rows, ten periods over the core): the first 5.76 um (90 tracks, one third) of each period carries an M6 routing blockage and no strap and is left to the top's crossing routes, and a VDD and a VSS strap (0.288 um) sit at one and two thirds of the remaining 11.52 um. The straps run the full width, and mirroring keeps their heights, so the top's M7 straps land on every M6 pin of their net at any x and in all four placements. 17.28 um is a multiple of both the M6 pitch and the row height, so a copy placed on a row- and track-aligned height keeps its pins on the top's M6 tracks.
 

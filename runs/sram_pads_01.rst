@@ -159,7 +159,7 @@ The new grid changes the routing capacity that the routability-driven placement 
    * - Power on test=workload, TT, slice and block (mW)
      - 64.74, 264.96
      - 64.78, 265.28
-   * - cmb_ budget: largest need at SS against 580 ps, smallest allowance at FF against -35 ps
+   * - ``cmb_`` budget: largest need at SS against 580 ps, smallest allowance at FF against -35 ps
      - 562.3, -30.1
      - 497.9, -22.4
    * - Judged drc markers, slice and block (seed 1)
