@@ -119,3 +119,4 @@ drc_seed_11,rrc_top,3051fcd,sign-off drc with seed 5 on top_signoff_13 (pass; 19
 drc_seed_12,rrc_top,3051fcd,sign-off drc with seed 6 on top_signoff_13 (pass; 192 of 960 windows, 51 new),,,,,0,,,release_1_1.rst
 drc_seed_13,rrc_top,3051fcd,sign-off drc with seed 7 on top_signoff_13 (pass; 192 of 960 windows, 41 new),,,,,0,,,release_1_1.rst
 drc_seed_14,rrc_top,3051fcd,sign-off drc with seed 8 on top_signoff_13 (pass; 192 of 960 windows, 30 new; 570 distinct windows in seeds 1 to 8),,,,,0,,,release_1_1.rst
+ci_02,both,3051fcd,.ci/run on a clean clone of commit d002731 with CI=true and an empty HOME: pass (4.0 min on an idle machine),,,,,,,,release_1_1.rst
