@@ -77,6 +77,9 @@ $(SLICE_STAMPS)/floorplan: FORCE
 $(SLICE_STAMPS)/place: FORCE
 	@$(call content_stamp,flow/scripts/scan_stitch.tcl flow/scripts/dont_use.tcl,)
 
+$(SLICE_STAMPS)/spares: FORCE
+	@$(call content_stamp,flow/scripts/spares.tcl flow/spares.mk,)
+
 $(SLICE_STAMPS)/cts: FORCE
 	@$(call content_stamp,flow/rrc_slice/cts.mk flow/rrc_slice/pre_cts.tcl flow/rrc_slice/post_cts.tcl,)
 
@@ -102,7 +105,9 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_STAMPS)/netlist $(SLICE_STAMPS)/floorp
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/place
 	$(call slice_flow,place_gp,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+# The spare clusters are placed at the start of the repair step, which saves
+# their own database (3_3_place_spares.odb) before it repairs.
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_STAMPS)/spares
 	$(call slice_flow,place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # A setup repair on ideal clocks, kept as the placed view. The clock tree starts

@@ -54,6 +54,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
 
+# spare cells
+# A reach of 28 um at global placement leaves room for the cells that the
+# clock tree and the repairs add later.
+include $(PROJECT_DIR)/flow/spares.mk
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/spares.tcl
+export SPARE_CLUSTERS = 12
+export SPARE_REACH = 28
+
 # clock tree, routing and finishing
 # Their settings stand in files of their own, so that a change there redoes only
 # the stages that read them.

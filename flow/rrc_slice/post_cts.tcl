@@ -91,7 +91,7 @@ foreach entry $::macro_clock_pins {
 proc register_mean {} {
   set total 0.0
   set count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
     set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
     if {![regexp {^(SDF|DFF)} $master]} continue
     set total [expr {$total + [get_property $pin arrival_max_rise]}]

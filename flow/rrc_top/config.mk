@@ -83,6 +83,15 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# spare cells
+# Clusters lie in the spine and the strips, none in the channels between the
+# slices or beside them.
+include $(PROJECT_DIR)/flow/spares.mk
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/spares.tcl
+export SPARE_CLUSTERS = 28
+export SPARE_REACH = 25
+export SPARE_KEEP_OUT_MASTER = rrc_slice
+
 # clock tree, routing and finishing
 # Their settings stand in files of their own, so that a change there redoes only
 # the stages that read them.
