@@ -12,7 +12,7 @@ CHECK_PNR = env -u FLOW_SCAN_FREE $(PNR_EXE) -no_init -threads $(THREADS) -exit
   flat-timing clock-tree
 
 own-checks: check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top flat-timing clock-tree \
-  budgets-top model-timing check-sram-pads-bad
+  budgets-top model-timing check-sram-pads-bad check-spares check-spares-bad
 
 # top floorplan
 TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/placed.def
@@ -193,3 +193,76 @@ check-sram-pads-bad: $(SLICE_RESULTS)/2_floorplan.odb
 	if [ $$? -ne 0 ] && grep -q "FLW-0972" $(CHECKS_DIR)/sram_pads_bad.log; then \
 	  grep "FLW-0972" $(CHECKS_DIR)/sram_pads_bad.log | head -1; echo "SRAM PADS BAD CASE PASS"; \
 	else tail -5 $(CHECKS_DIR)/sram_pads_bad.log; echo "SRAM PADS BAD CASE FAIL: the check did not fail on the old grid"; exit 1; fi
+
+# spare cells
+# Each level's routed DEF is held to the plan in flow/spares.mk and to its own
+# cluster count and keep-out. The plan's settings are read here but not passed
+# on to the tools that make runs.
+include flow/spares.mk
+unexport SPARE_CELLS SPARE_TIES SPARE_CELL_SUFFIX SPARE_ROWS SPARE_REACH_LIMIT
+
+SPARES_SLICE_DEF ?= $(SLICE_BUILD)/final.def
+SPARES_SLICE_CHAINS ?= $(SLICE_RESULTS)/scan_chains.json
+SPARES_TOP_DEF ?= $(TOP_BUILD)/final.def
+SPARES_TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.json
+SPARES_BAD_DIR = $(CHECKS_DIR)/spares_bad
+level_setting = $(shell sed -n 's/^export $(2) = //p' flow/$(1)/config.mk)
+spares_lefs_rrc_slice = $(FLAT_LEFS)
+spares_lefs_rrc_top = $(FLAT_LEFS) $(TOP_SLICE_LEF)
+spares_check = $(PYTHON) scripts/check_spares.py --sdc constraints/$(1).func.sdc \
+  $(addprefix --lef ,$(spares_lefs_$(1))) $(addprefix --liberty ,$(call flat_libs,slow)) \
+  --cells "$(SPARE_CELLS)" --ties "$(SPARE_TIES)" --suffix $(SPARE_CELL_SUFFIX) --reach-limit $(SPARE_REACH_LIMIT) \
+  --clusters $(call level_setting,$(1),SPARE_CLUSTERS) \
+  $(addprefix --keep-out-master ,$(call level_setting,$(1),SPARE_KEEP_OUT_MASTER)) $(2)
+
+.PHONY: check-spares check-spares-slice check-spares-top check-spares-bad spare-list-slice spare-list-top
+
+check-spares: check-spares-slice check-spares-top
+
+check-spares-slice: $(SPARES_SLICE_DEF) $(SPARES_SLICE_CHAINS)
+	$(call spares_check,rrc_slice,--def $(SPARES_SLICE_DEF) --chains $(SPARES_SLICE_CHAINS))
+
+check-spares-top: $(SPARES_TOP_DEF) $(SPARES_TOP_CHAINS) $(TOP_SLICE_LEF)
+	$(call spares_check,rrc_top,--def $(SPARES_TOP_DEF) --chains $(SPARES_TOP_CHAINS))
+
+# spare lists of the hand-off, written only when the check passes
+spare-list-slice: $(SLICE_BUILD)/spares.csv
+spare-list-top: $(TOP_BUILD)/spares.csv
+
+$(SLICE_BUILD)/spares.csv: $(SPARES_SLICE_DEF) $(SPARES_SLICE_CHAINS)
+	mkdir -p $(@D)
+	rm -f $@
+	$(call spares_check,rrc_slice,--def $(SPARES_SLICE_DEF) --chains $(SPARES_SLICE_CHAINS) --list $@) > $(@D)/spares.log 2>&1 \
+	  || { tail -20 $(@D)/spares.log; exit 1; }
+	tail -2 $(@D)/spares.log
+
+$(TOP_BUILD)/spares.csv: $(SPARES_TOP_DEF) $(SPARES_TOP_CHAINS) $(TOP_SLICE_LEF)
+	mkdir -p $(@D)
+	rm -f $@
+	$(call spares_check,rrc_top,--def $(SPARES_TOP_DEF) --chains $(SPARES_TOP_CHAINS) --list $@) > $(@D)/spares.log 2>&1 \
+	  || { tail -20 $(@D)/spares.log; exit 1; }
+	tail -2 $(@D)/spares.log
+
+# The bad copies are made from the slice's routed DEF and chain record. Each
+# must fail the check for its own reason (the word after the colon), and not
+# as an unreadable input, and the good inputs must pass first.
+SPARES_BAD_CASES = open_input.def:inputs removed_cluster.def:cluster output_drives.def:outputs clock_net.def:clock \
+  scan_chain.json:scan
+
+check-spares-bad: $(SPARES_SLICE_DEF) $(SPARES_SLICE_CHAINS)
+	rm -rf $(SPARES_BAD_DIR)
+	$(PYTHON) tests/cases/spares_bad.py --def $(SPARES_SLICE_DEF) --chains $(SPARES_SLICE_CHAINS) --out $(SPARES_BAD_DIR)
+	@$(call spares_check,rrc_slice,--def $(SPARES_SLICE_DEF) --chains $(SPARES_SLICE_CHAINS)) > $(SPARES_BAD_DIR)/good.log 2>&1 \
+	  || { tail -3 $(SPARES_BAD_DIR)/good.log; echo "SPARES BAD CASE FAIL: the good inputs do not pass"; exit 1; }; \
+	failed=0; \
+	for case in $(SPARES_BAD_CASES); do \
+	  file=$${case%%:*}; word=$${case#*:}; log=$(SPARES_BAD_DIR)/$${file%.*}.log; \
+	  def=$(SPARES_SLICE_DEF); chains=$(SPARES_SLICE_CHAINS); \
+	  case $$file in *.json) chains=$(SPARES_BAD_DIR)/$$file;; *) def=$(SPARES_BAD_DIR)/$$file;; esac; \
+	  $(call spares_check,rrc_slice,--def $$def --chains $$chains) > $$log 2>&1; status=$$?; \
+	  verdict=$$(tail -1 $$log); \
+	  if [ $$status -eq 1 ] && echo "$$verdict" | grep -q "^SPARES FAIL:.*$$word"; then \
+	    echo "$$file, $$verdict: SPARES BAD CASE PASS"; \
+	  else echo "$$file, status $$status, $$verdict: SPARES BAD CASE FAIL"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]

@@ -14,7 +14,7 @@ signoff:
 # The top's extraction and the flat timing reports come from make signoff, so
 # the hand-off is gathered after it.
 HANDOFF_RUN ?= handoff
-handoff: handoff-slice route-top handoff-top
+handoff: handoff-slice route-top handoff-top $(SLICE_BUILD)/spares.csv $(TOP_BUILD)/spares.csv
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rrc_slice
 	$(PYTHON) scripts/pin_order.py $(SLICE_BUILD)/rrc_slice.lef rrc_slice > $(HANDOFF)/rrc_slice/pin_order.txt

@@ -23,7 +23,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 
 proc late_arrival {pin} {
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $late]} {
+  if {![string is double -strict $late] || abs($late) > 1e30} {
     return ""
   }
   return $late
@@ -33,8 +33,16 @@ set corner $::env(CORNER_NAME)
 set limit $::env(LIMIT)
 set registers {}
 set macros {}
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [$pin instance]
+
+  # Spare flops have their clock pin tied low, so they carry no arrival. They
+  # are told apart by the spare plan's names and flop cell, and counted apart.
+  if {[regexp {^spare_\d\d_\d\d$} [get_full_name $cell]] && [string match SDFH* [get_property $cell ref_name]]} {
+    incr spares
+    continue
+  }
   set gate 0
   foreach output [get_pins -of_objects $cell -filter "direction == output"] {
     if {[sta::is_clock $output]} { set gate 1 }
@@ -65,6 +73,7 @@ puts [format "insertion delay at %s: registers %.1f to %.1f ps (mean %.1f, %d pi
   $corner [lindex $registers 0 0] [lindex $registers end 0] $mean [llength $registers] \
   [lindex $macros 0 0] [lindex $macros end 0] [llength $macros]]
 puts [format "latest sink %s at %.1f ps, limit %s ps" [lindex $latest 1] [lindex $latest 0] $limit]
+puts "spare flops left out: $spares"
 if {[lindex $latest 0] > $limit} {
   puts [format "FAIL: insertion delay %.1f ps at %s over %s ps" [lindex $latest 0] $corner $limit]
   exit 1

@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from check_spares import Unreadable, is_spare, read_plan
+
 SLICE_CHAINS = 4
 SLICES = 4
 TOP_OWN_CHAINS = 5
@@ -111,17 +113,33 @@ def scan_flops(masters):
     return {name for master, names in masters.items() if master.startswith("SDF") for name in names}
 
 
+# The spare flops are scan cells that stay off every chain, with all their
+# inputs tied, so they are left out of the chained flops and counted apart. A
+# flop counts as a spare only where its name and cell are those that the spare
+# plan gives, and a chain that names one fails.
+def spare_flops(masters):
+    try:
+        plan = read_plan()
+    except Unreadable as error:
+        fail("no spare plan: %s" % error)
+    return {name for master, names in masters.items() if master.startswith("SDF") for name in names
+            if is_spare(name, master, plan)}
+
+
 def check_flops(chains, masters, netlist):
     chained = [plain(flop) for chain in chains.values() for flop in chain["flops"]]
-    flops = scan_flops(masters)
+    spares = spare_flops(masters)
+    flops = scan_flops(masters) - spares
     if len(chained) != len(set(chained)):
         fail("a flop of %s is on more than one chain" % netlist)
+    if spares & set(chained):
+        fail("spare flops of %s on a chain: %s" % (netlist, " ".join(sorted(spares & set(chained))[:3])))
     if set(chained) != flops:
         off = sorted(flops - set(chained))
         unknown = sorted(set(chained) - flops)
         fail("%s has %d scan flops, the chains hold %d (%d off every chain, %d not in the netlist: %s)"
              % (netlist, len(flops), len(chained), len(off), len(unknown), " ".join((off + unknown)[:3])))
-    return len(flops)
+    return len(flops), len(spares)
 
 
 def prepare(options):
@@ -129,11 +147,11 @@ def prepare(options):
     if options.level == "slice":
         slice_chains = read_chains(options.chains, list(range(SLICE_CHAINS)), "slice")
         ports, masters = read_module(options.netlist, "rrc_slice")
-        count = check_flops(slice_chains, masters, options.netlist)
+        count, spares = check_flops(slice_chains, masters, options.netlist)
         table = [slice_chains[index] for index in range(SLICE_CHAINS)]
         netlists = [(options.netlist, "rrc_slice")]
         module = "rrc_slice"
-        print("slice netlist: %d scan flops on %d chains" % (count, len(table)))
+        print("slice netlist: %d scan flops on %d chains, %d spare flops off them" % (count, len(table), spares))
     else:
         if not options.slice_netlist or not options.slice_chains:
             fail("the top needs the slice netlist and its chains")
@@ -141,8 +159,8 @@ def prepare(options):
         top_chains = read_chains(options.chains, list(range(SLICES * SLICE_CHAINS, TOP_CHAINS)), "top")
         slice_ports, slice_masters = read_module(options.slice_netlist, "rrc_slice")
         ports, masters = read_module(options.netlist, "rrc_top")
-        slice_count = check_flops(slice_chains, slice_masters, options.slice_netlist)
-        top_count = check_flops(top_chains, masters, options.netlist)
+        slice_count, slice_spares = check_flops(slice_chains, slice_masters, options.slice_netlist)
+        top_count, top_spares = check_flops(top_chains, masters, options.netlist)
         instances = sorted(masters.get("rrc_slice", []))
         if instances != ["u_slice%d" % index for index in range(SLICES)]:
             fail("the top holds slice instances %s" % " ".join(instances))
@@ -152,6 +170,7 @@ def prepare(options):
         module = "rrc_top"
         print("top netlist: %d scan flops on chains 16 to 20, slice netlist: %d on each slice's 4 chains"
               % (top_count, slice_count))
+        print("spare flops off the chains: %d in the top netlist, %d in the slice netlist" % (top_spares, slice_spares))
     chains = len(table)
     if ports.get("scan_in", ("", ""))[1] != "[%d:0]" % (chains - 1) or ports.get("scan_out", ("", ""))[1] != "[%d:0]" % (chains - 1):
         fail("%s has scan ports %s and %s, not %d chains" % (module, ports.get("scan_in"), ports.get("scan_out"), chains))
