@@ -32,7 +32,7 @@ slice_corner_fast = FF
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice handoff-slice \
   ci-slice checks-slice early-slice check-floorplan-slice clock-latency-slice slvt-slice signoff-slice power-sources-slice \
-  picture-slice picture-route-slice picture-sram-pad clean-slice FORCE
+  picture-slice picture-route-slice picture-sram-pad picture-spares clean-slice FORCE
 all: place-slice
 
 # content stamps
@@ -285,6 +285,15 @@ signoff-slice: $(SLICE_BUILD)/final.def
 	signoff run signoff/rrc_slice.toml -D build=$(BUILD_DIR) -j $(THREADS) \
 	  $(if $(filter build,$(BUILD_DIR)),,--out $(abspath $(SLICE_BUILD))/signoff) > $(SLICE_BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(SLICE_BUILD)/signoff.log; exit $$status
+
+# spare clusters over the routed logic of each level
+picture-spares: $(SLICE_BUILD)/final.def $(TOP_BUILD)/final.def
+	mkdir -p doc/images
+	$(PYTHON) scripts/spare_picture.py --def $(SLICE_BUILD)/final.def $(addprefix --lef ,$(wordlist 2,3,$(LEFS))) \
+	  --png doc/images/rrc_slice_spares.png
+	$(PYTHON) scripts/spare_picture.py --def $(TOP_BUILD)/final.def $(addprefix --lef ,$(wordlist 2,3,$(LEFS))) \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(TOP_BUILD)/slice/rrc_slice.lef \
+	  --png doc/images/rrc_top_spares.png --width 500
 
 picture-slice: $(SLICE_BUILD)/placed.def
 	mkdir -p doc/images

@@ -322,6 +322,33 @@ The specification's limit of 3% per rail (18.9 mV at 0.63 V) covers the drop fro
      -
      -
 
+Spare cells
+-----------
+
+Both levels hold spare cells for a metal-only change, in clusters of 16 cells (two INVx1, INVx4, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO21x1, XOR2x2, HB1xp67, two SDFHx1, TIELOx1 and TIEHIx1, all RVT). Each slice holds 12 clusters (192 cells) and the top 28 (448 cells), so the block holds 1,216 spare cells beside its function cells. The top's clusters lie in the spine and the north and south strips, none in the channels between the slices. Specification, section 'Spare cells', gives the mix and the rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - names
+     - spare_<cluster>_<n>, tie net spare_<cluster>_tie
+   * - inputs
+     - all on the cluster's tie net, driven by its TIELOx1 (spare_<cluster>_14)
+   * - outputs
+     - open
+   * - flip-flops
+     - clock, data and scan pins tied low, on no scan chain and off the clock tree
+   * - placement
+     - FIXED, every logic cell within 30 um of a full cluster (the top's channel cells apart)
+   * - marks
+     - do-not-touch on every spare except the flip-flops, and on the tie nets
+
+The spare list of each level (rrc_slice_spares.csv, rrc_top_spares.csv) gives every spare's instance, cell, place in um, orientation and cluster. A place in the slice list is in the slice's own frame, and the four placements of the table above carry it. The chip's own optimization must leave the spares as they are, and its checks will find unread outputs and tied inputs on them, which is their intended state.
+
+A metal-only change keeps the base layers. It may change M1 to M6 and V1 to V5 inside the slice, which then changes all four placements, and M1 to M7 and V1 to V6 in the top, while the supply grids, the pins and the abstracts stay. A spare takes its inputs off the tie net, a spare flip-flop takes its clock from the nearest leaf net of the register tree, and the change is proved by equivalence with the resynthesized RTL and by a frozen check of the base layers against the released layout.
+
 Hand-off views
 --------------
 
@@ -354,6 +381,9 @@ Hand-off views
    * - pin order
      - pin_order.txt, order and positions of the slice pins
      -
+   * - spare cells
+     - rrc_slice_spares.csv
+     - rrc_top_spares.csv
 
 The parasitics come from the sign-off extraction, which writes one extraction under each corner's name, so the three files of a level are identical. flat_timing holds setup and hold across both levels in both modes, the slice port budgets against flat timing, and the clock insertion and skew across both levels, each at SS and FF.
 

@@ -438,6 +438,152 @@ The channel between upper and lower slices is 6.48 um wide and the spine 21.6 um
    * - spine
      - spine pipeline stages, sequencer, weight update, register file
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry a reserve of spare cells in their base layers, so that a late fix of function or timing can be made by changing metal and vias alone. The reserve is part of the one slice layout, so all four placements of the slice carry it. Spare cells are never counted as function cells: every cell figure in the documents gives the two apart, and the size targets are those of the function.
+
+The mix follows the cell functions that the routed netlists of release 1.1 use most. Counts are of logic cells by function, over all drive strengths and threshold flavours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - rrc_slice
+     - rrc_top
+   * - scan flop (SDFH)
+     - 1,750
+     - 8,156
+   * - inverter (INV)
+     - 2,216
+     - 3,939
+   * - buffer (BUF)
+     - 1,772
+     - 2,845
+   * - hold buffer (HB)
+     - 0
+     - 2,739
+   * - AO32
+     - 383
+     - 771
+   * - OA332
+     - 20
+     - 827
+   * - full adder (FA)
+     - 492
+     - 125
+   * - AO332
+     - 588
+     - 21
+   * - OA222
+     - 13
+     - 588
+   * - AO21
+     - 383
+     - 69
+   * - AND2
+     - 346
+     - 95
+   * - NOR2
+     - 304
+     - 45
+   * - NAND2
+     - 149
+     - 29
+   * - XOR2 and XNOR2
+     - 73
+     - 41
+   * - OAI22 and AOI22
+     - 14
+     - 72
+   * - clock gate (ICG)
+     - 15
+     - 231
+   * - all logic cells
+     - 9,349
+     - 22,059
+
+A cluster holds 16 cells, all in the RVT flavour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Reason
+   * - INVx1
+     - 2
+     - the most used logic function at both levels, for a change of polarity or a second inversion in one fix
+   * - INVx4
+     - 1
+     - an inverter that can drive a long net
+   * - BUFx2, BUFx4
+     - 1 each
+     - buffers of two drives, for a longer net or a setup fix by rebuffering
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - with the inverters, any small function of two inputs
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - the and-or and or-and gates (AO32, OA332, AO332, OA222) are the most used complex gates, and these two with an inverter give an AO22, an OA22 or a 2:1 multiplexer
+   * - AO21x1
+     - 1
+     - the most used and-or gate of the slice, a gated term in one cell
+   * - XOR2x2
+     - 1
+     - parity, compare and the lanes' arithmetic use XOR2 and XNOR2
+   * - HB1xp67
+     - 1
+     - the hold buffer of the top's repair, for a hold fix
+   * - SDFHx1
+     - 2
+     - the design's only kind of flip-flop, for a change that needs state or a pipeline stage
+   * - TIELOx1
+     - 1
+     - ties every input of its cluster low
+   * - TIEHIx1
+     - 1
+     - a constant one for a fix, its output open
+
+Each cluster is three rows tall and 2.43 um wide, and is placed fixed. The count is about 2% of a level's logic cells after routing, and the spacing is set by the reach of a cluster, which must be at most 30 um from every logic cell to the nearest point of a full cluster on the routed layout. The clusters are placed after global placement, at a reach of 28 um in the slice and 25 um in the top, so that the cells that the clock tree and the repairs add later stay within the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reach at placement
+     - Clusters
+     - Spare cells
+     - Share of release 1.1 logic cells
+   * - rrc_slice
+     - 28 um
+     - at least 12
+     - 192
+     - 2.1% of 9,349
+   * - rrc_top
+     - 25 um
+     - at least 28
+     - 448
+     - 2.0% of 22,059
+
+.. figure:: images/rrc_slice_spares.png
+   :width: 240
+   :alt: the routed slice's logic cells and its twelve spare clusters
+
+   The slice's spare clusters (red, drawn enlarged) over its routed logic cells, from make picture-spares.
+
+.. figure:: images/rrc_top_spares.png
+   :width: 300
+   :alt: the routed top's logic cells and its 28 spare clusters in the spine and strips
+
+   The top's spare clusters in the spine and strips, from make picture-spares.
+
+The block thus holds 4 x 192 + 448 = 1,216 spare cells. In the slice the clusters spread over all rows, the pin channels between the macro columns included. In the top they lie in the spine and in the north and south strips only, and none stands in the channel between the upper and lower slices or between a slice and the core edge. The port buffers and repeaters that the top places in that channel (52 cells in release 1.1, up to 106 um from the spine) are outside the reach rule and are reported apart.
+
+Every input of a cluster, the flip-flops' D, SE, SI and CLK included, is tied to the cluster's TIELOx1, and every output is left open. The spare flip-flops are thus clocked by a constant, so the clock tree builder leaves them alone, and none is on a scan chain. Every spare except the flip-flops, and every tie net, is marked do-not-touch, so that no repair or buffering removes, resizes or uses them. The flip-flops keep no such mark, because on a flip-flop it stops the clock tree builder, and no repair reaches them, since nothing times a flip-flop with a constant clock. Cells are named spare_<cluster>_<n> and tie nets spare_<cluster>_tie, with two-digit numbers, n counting through the table above (14 is the TIELOx1 and 15 the TIEHIx1).
+
+A metal-only change keeps every cell in its place, fill and taps included, and changes wires and vias only. In the slice it may change M1 to M6 and vias V1 to V5, but not the supply grid, the M6 supply pins or the signal pins, so that the abstract and the top stay as they are. In the top it may change M1 to M7 and vias V1 to V6, but not the M7 to M9 supply grid or the block's pins. A change in the slice reaches all four placements. A spare is taken into use by cutting its pins from the tie net and wiring them to the logic, and its output to the loads. A spare flip-flop takes its clock from the nearest leaf net of the register tree, whose buffer then drives one more sink. The change is proved by sign-off's equivalence of the routed netlist with the resynthesized RTL, by its frozen check against the released layout with the base layers kept and the changed layers named, and by timing of the routed layout at every corner.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
