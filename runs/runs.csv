@@ -120,3 +120,8 @@ drc_seed_12,rrc_top,3051fcd,sign-off drc with seed 6 on top_signoff_13 (pass; 19
 drc_seed_13,rrc_top,3051fcd,sign-off drc with seed 7 on top_signoff_13 (pass; 192 of 960 windows, 41 new),,,,,0,,,release_1_1.rst
 drc_seed_14,rrc_top,3051fcd,sign-off drc with seed 8 on top_signoff_13 (pass; 192 of 960 windows, 30 new; 570 distinct windows in seeds 1 to 8),,,,,0,,,release_1_1.rst
 ci_02,both,3051fcd,.ci/run on a clean clone of commit d002731 with CI=true and an empty HOME: pass (4.0 min on an idle machine),,,,,,,,release_1_1.rst
+flat_hold_path,both,3051fcd,flat timing func FF on the release 1.1 build with the path reported in full (scan_in[19] hold +1.0 ps; reference 204.4 ps inside u_slice3),,,+1.0,,,,,flat_hold_01.rst
+flat_hold_signoff_ref,both,3051fcd,probe: flat timing func FF with sign-off's clk reference pin (hold +11.8 ps; reference 215.2 ps),,,+11.8,,,,,flat_hold_01.rst
+flat_hold_no_sram_ref,both,3051fcd,probe: flat timing func FF with the SRAM clock pins left out of the mean (hold +4.4 ps; reference 207.8 ps),,,+4.4,,,,,flat_hold_01.rst
+gate_s1_clips,rrc_top,3051fcd,the platform's drc deck on clips of the release 1.1 GDS around the 33 GATE.S.1 markers (33 as released; 0 with the three short gate ends drawn down by 1.5 nm),,,,,33,,,gate_s1_01.rst
+ir_worst_13,rrc_top,3051fcd,worst drop points per rail from top_signoff_13 (VDD 0.96% and VSS 1.86% at clkbuf_0_clk_registers5083),,,,,,,,ir_drop_01.rst

@@ -114,7 +114,7 @@ The draws overlap. ``scripts/drc_windows.py`` locates each window that a draw ra
 
 So 559 of the block's 960 windows were not checked by any draw. The same count on release 1.0's four draws gives 404 of 960, where runs/release_1_0.rst gave about 395 from a grid of 10 um squares; the deck's windows divide the die evenly, 9.97 by 9.77 um, which the script now follows. Its count on the slice's three draws of release 1.0 is 68 of 198 windows.
 
-Against release 1.0's draws, M4.W.3 is gone and one stock rule is new: GATE.S.1 (exact horizontal gate pitch), 33 markers in each draw. They lie in three places on the spine's lowest row (x 119.5, 120.3 and 121.2 um, y 2.1 to 2.5 um), each at the right-hand edge of an OA332x1 cell placed mirrored (FN) with an empty site beside it, so they come from the cell's own layout where it has no neighbour, and not from the pads. The sign-off command counts GATE.S.1 among the rules that stock blocks break, and judges none of it. Release 1.0's layout had no such placement in its draws.
+Against release 1.0's draws, M4.W.3 is gone and one stock rule is new: GATE.S.1 (exact horizontal gate pitch), 33 markers in each draw. They lie in three places on the spine's lowest row (x 119.5, 120.3 and 121.2 um, y 2.1 to 2.5 um), each at the right-hand edge of an OA332x1 cell placed mirrored (FN), so they come from the cell's own layout and not from the pads. Run record gate_s1_01 traces them to a short gate end of the stock cell on a row with no row below, with no empty site there, which corrects the first reading of an empty site. The sign-off command counts GATE.S.1 among the rules that stock blocks break, and judges none of it. Release 1.0's layout had no such placement in its draws.
 
 With the row mended, signoff/pending is gone, and ``make check-drc-markers`` and its two bad inputs, which stood in for the block's drc, were taken out of make signoff and out of the project (commit ade3ec2). What they found on release 1.0 stays in runs/release_1_0.rst and runs/top_signoff_09.rst.
 
