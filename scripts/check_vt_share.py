@@ -20,9 +20,15 @@ def main():
     if not section:
         sys.exit("FAIL: %s has no components" % options.def_path)
     counts = {}
-    for master in re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M):
+    spares = 0
+    for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M):
         match = re.match(r"(\w+?)_ASAP7_75t_(\w+)$", master)
         if not match or match.group(1).startswith(PHYSICAL):
+            continue
+
+        # the share is one of the function's cells, so spares are counted apart
+        if re.match(r"spare_\d\d_\d\d$", name):
+            spares += 1
             continue
         counts[match.group(2)] = counts.get(match.group(2), 0) + 1
 
@@ -31,7 +37,8 @@ def main():
         sys.exit("FAIL: no logic cells in %s" % options.def_path)
     share = 100.0 * counts.get(options.flavour, 0) / total
     flavours = ", ".join("%s %d" % (name, count) for name, count in sorted(counts.items()))
-    print("%d logic cells (%s): %s %.1f%%, limit %g%%" % (total, flavours, options.flavour, share, options.max))
+    print("%d logic cells (%s) and %d spare cells: %s %.1f%%, limit %g%%"
+          % (total, flavours, spares, options.flavour, share, options.max))
     if share > options.max:
         print("FAIL: %s share %.1f%% over %g%%" % (options.flavour, share, options.max))
         sys.exit(1)
