@@ -30,6 +30,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 
 # repair after the tree
 # The top's own view counts port budgets from the mean arrival of its own
-# registers, and flat timing from that of both levels, which the lower slices
-# pull 15 ps earlier at the fast corner. Hold repair therefore keeps 20 ps in hand.
+# registers, and flat timing from that of both levels, which the slices pull
+# 13 to 15 ps earlier at the fast corner. Hold repair keeps 20 ps in hand on
+# every path, which the routed clk inputs came to use up (-0.7 ps in flat
+# timing), so those inputs are repaired for INPUT_HOLD_LEAD more. A margin of
+# 30 ps on every path instead took 6,300 more hold buffers.
 export HOLD_SLACK_MARGIN = 20
+export INPUT_HOLD_LEAD = 15
