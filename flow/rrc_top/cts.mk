@@ -20,8 +20,10 @@ export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_MOST = 30
 
 # Mean insertion delay from the slice's clock pin to its registers at the slow
-# corner, from flat timing of the routed slice in place (210 ps).
-export SLICE_CLOCK_INSERTION = 210
+# corner, from flat timing of the routed slice in place: 343.4 ps at the
+# registers less 150.0 ps at the pin with the slice of release 1.2, whose tree
+# is 17 ps shorter than the 210 ps of release 1.1's.
+export SLICE_CLOCK_INSERTION = 193
 export CLOCK_ROUTE_LEAD = 30
 
 # Clock wires are estimated on M5, which has 19 ohm/um against the platform's
