@@ -125,3 +125,16 @@ flat_hold_signoff_ref,both,3051fcd,probe: flat timing func FF with sign-off's cl
 flat_hold_no_sram_ref,both,3051fcd,probe: flat timing func FF with the SRAM clock pins left out of the mean (hold +4.4 ps; reference 207.8 ps),,,+4.4,,,,,flat_hold_01.rst
 gate_s1_clips,rrc_top,3051fcd,the platform's drc deck on clips of the release 1.1 GDS around the 33 GATE.S.1 markers (33 as released; 0 with the three short gate ends drawn down by 1.5 nm),,,,,33,,,gate_s1_01.rst
 ir_worst_13,rrc_top,3051fcd,worst drop points per rail from top_signoff_13 (VDD 0.96% and VSS 1.86% at clkbuf_0_clk_registers5083),,,,,,,,ir_drop_01.rst
+spares_trial_01,both,3051fcd,spare stage on copies of release 1.1's global placements: farthest cell first (slice 15 clusters at 28 um; top 28 at 25 um) against most cells first (slice 12; top 28),,,,,,,,spares_01.rst
+slice_build_14,rrc_slice,3051fcd,first build with spare clusters (12 clusters and 192 cells; farthest logic cell 26.8 um at placement),+16.1 (tree),,,0,0,,,spares_01.rst
+top_build_14,rrc_top,3051fcd,first build with spare clusters (28 clusters and 448 cells; farthest 18.9 um; 442 cells in the keep-out),+6.5 (tree),,,60,0,,,spares_01.rst
+slice_signoff_14,rrc_slice,3051fcd,sign-off of slice_build_14 (pass),+33.0,,+10.2,,0,1408.5,,spares_01.rst
+top_signoff_14,rrc_top,3051fcd,sign-off of top_build_14 (pass),+34.6,,+13.2,,0,4446.3,,spares_01.rst
+own_checks_10,both,3051fcd,own checks of the first build with spares (flat hold -0.7 ps at FF on dec_app_data[0]: fail; the rest not reached),+26.9,,-0.7,,,,,spares_01.rst
+input_hold_trial_01,rrc_top,3051fcd,top from the tree on with a hold margin of 30 ps on every path (9262 hold buffers; flat hold +9.5 ps on the router's parasitics),+26.9,,+9.5,34,0,,,spares_01.rst
+input_hold_trial_02,rrc_top,3051fcd,top from the tree on with 15 ps more hold on the clk inputs (3319 hold buffers; flat hold +10.3 ps on the router's parasitics),+7.4,,+10.3,50,0,,,spares_01.rst
+make_signoff_09,both,3051fcd,make signoff of a clean clone of cd171a1: slice pass; top fail on record only (cell area and wire length +2.4%); model timing 5.9 ps optimistic on u_slice3/scan_out[2],+26.7,,+18.0,,0,4481.0,,spares_01.rst
+input_hold_trial_03,rrc_top,3051fcd,top from the tree on with the balance at 193 ps (3065 hold buffers; skew 43.7 ps on the router's parasitics),+26.9,,+10.3,62,0,,,spares_01.rst
+top_record_13a,rrc_top,3051fcd,record run of input_hold_trial_03 against another build's slice report (fail on levels; figures not kept; its parasitics gave flat +26.9/+10.3 ps and skew 39.3 ps),+38.4,,+17.0,,0,4453.1,,spares_01.rst
+slice_record_13,rrc_slice,3051fcd,record run on a build of 4618739 (pass; renews runs/signoff.csv),+33.0,,+10.2,,0,1408.5,,release_1_2.rst
+top_record_13,rrc_top,3051fcd,record run on a build of 4618739 (pass; renews runs/signoff.csv),+38.4,,+17.0,,0,4453.1,,release_1_2.rst
