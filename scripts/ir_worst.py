@@ -82,6 +82,9 @@ def read_solver_script(path):
     return volts, sources
 
 
+SAME_NODE_VOLTS = 2e-6
+
+
 def read_voltages(path):
     nodes = {}
     pins = {}
@@ -107,7 +110,10 @@ def read_voltages(path):
             instance = row[index["Instance"]]
             key = (row[index["Layer"]], x, y)
             nodes.setdefault(key, [volts, []])[1].append(instance)
-            if nodes[key][0] != volts:
+
+            # Two abutting pins can sit on one place as two nodes of the
+            # solver, which differ only in the last digit printed.
+            if abs(nodes[key][0] - volts) > SAME_NODE_VOLTS:
                 raise InputError(f"{path}:{number}: node {key} has two voltages")
             pins[instance] = (x, y)
     if not nodes:
