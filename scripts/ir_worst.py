@@ -107,7 +107,7 @@ def read_voltages(path):
                 volts = float(row[index["Voltage"]])
             except ValueError:
                 raise InputError(f"{path}:{number}: does not parse: {','.join(row)}")
-            instance = row[index["Instance"]]
+            instance = row[index["Instance"]].replace("\\", "")
             key = (row[index["Layer"]], x, y)
             nodes.setdefault(key, [volts, []])[1].append(instance)
 
