@@ -3,7 +3,7 @@ Integration notes
 
 Giessenite-RRC is delivered as one hard block, rrc_top, which contains four placements of the hardened slice rrc_slice. The controller instantiates it once for each actuator. The block's ports, commands and registers are given in Interface and its design in Specification. The chip must provide the clocks, resets, budgets, test access and supply described below.
 
-The physical figures in these notes are read from the layouts, abstracts and chain records of release 1.1, which were signed off in runs slice_signoff_12 and top_signoff_12, and the routed clock and flat timing figures come from run own_checks_08 on the same layouts.
+The physical figures in these notes are read from the layouts, abstracts and chain records of release 1.2, which were signed off in runs slice_signoff_15 and top_signoff_15, and the routed clock and flat timing figures come from run own_checks_11 on the same layouts.
 
 Outline and pins
 ----------------
@@ -158,7 +158,7 @@ Clocks
 
 The block takes two clocks. clk (889 ps, 1.125 GHz) enters on the east edge and cfg_clk (1,778 ps) on the west edge. cfg_clk must be clk divided by two by a synchronous divider outside the block, with each rising edge of cfg_clk on a rising edge of clk, because the block times the two clocks together and has no synchronizer between them. The rising edges of clk and cfg_clk must reach the block pins within 30 ps of each other, in either order, at both corners. The block's constraints count on this skew and no more. The AXI4-Lite master must run on cfg_clk or on a clock of the same phase at the boundary.
 
-The port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin. The chip's clock tree must therefore deliver clk to the pin early by the mean arrival below, so that the block's registers line up with the chip's. The specification's limits are 595 ps of insertion from the block pin and 100 ps of skew. The routed figures of run own_checks_08, from each clock pin of the block, are:
+The port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin. The chip's clock tree must therefore deliver clk to the pin early by the mean arrival below, so that the block's registers line up with the chip's. The specification's limits are 595 ps of insertion from the block pin and 100 ps of skew. The routed figures of run own_checks_11, from each clock pin of the block, are:
 
 .. list-table::
    :header-rows: 1
@@ -167,17 +167,17 @@ The port budgets are counted from the mean clock arrival at the block's register
      - SS (ps)
      - FF (ps)
    * - clk, mean arrival at its 15,038 registers in the top and the slices
-     - 373.6
-     - 230.1
+     - 373.7
+     - 228.1
    * - clk, latest arrival (insertion)
-     - 389.6
-     - 246.4
+     - 393.5
+     - 247.5
    * - clk, skew over the same registers
-     - 31.7
-     - 32.3
+     - 39.3
+     - 39.6
    * - cfg_clk, mean arrival at its 122 registers
-     - 379.0
-     - 196.0
+     - 348.2
+     - 181.1
 
 Resets
 ------
@@ -271,12 +271,12 @@ The block has 21 scan chains on scan_in[20:0] and scan_out[20:0]. Chains 0 to 15
      - cfg_clk
      - 120
 
-The lengths are counted from the chain records of the signed-off layouts, 15,156 scan flops in all. The longest chains set a load or unload at 2,009 shift cycles. ASAP7's scan flops have only an inverted output, so each stage inverts the data it passes on. The chain records count one inversion per stage, and the inverters that the flow adds on a chain's wires, inside the slices and between the slices and the block pins, come in pairs. A chain of odd length therefore returns the complement of what was shifted in. The pattern generator must still take the order and polarity of each chain from the delivered netlist. The reset synchronizers and the macros are not in any chain. Shift through all 21 chains of the routed netlists passed in run own_checks_08.
+The lengths are counted from the chain records of the signed-off layouts, 15,156 scan flops in all. The longest chains set a load or unload at 2,009 shift cycles. ASAP7's scan flops have only an inverted output, so each stage inverts the data it passes on. The chain records count one inversion per stage, and the inverters that the flow adds on a chain's wires, inside the slices and between the slices and the block pins, come in pairs. A chain of odd length therefore returns the complement of what was shifted in. The pattern generator must still take the order and polarity of each chain from the delivered netlist. The reset synchronizers and the macros are not in any chain. The spare flip-flops of both levels (Spare cells) are on no chain. Shift through all 21 chains of the routed netlists passed in run own_checks_11.
 
 Power
 -----
 
-The block's grid runs M1 and M2 rails in the top's rows, M7 straps down to the rows and to the slices' M6 supply pins, and M8 and M9 straps over the whole die (see Outline and pins). The chip must feed VDD and VSS from bumps onto the M9 straps over the whole block, because the block's static IR analysis takes its supply there. The analysis of top_signoff_12 assumes the following bump array, and a sparser feed is not covered by it.
+The block's grid runs M1 and M2 rails in the top's rows, M7 straps down to the rows and to the slices' M6 supply pins, and M8 and M9 straps over the whole die (see Outline and pins). The chip must feed VDD and VSS from bumps onto the M9 straps over the whole block, because the block's static IR analysis takes its supply there. The analysis of top_signoff_15 assumes the following bump array, and a sparser feed is not covered by it.
 
 .. list-table::
    :header-rows: 1
@@ -302,23 +302,23 @@ The specification's limit of 3% per rail (18.9 mV at 0.63 V) covers the drop fro
    :header-rows: 1
 
    * - Figure
-     - Slice (slice_signoff_12)
-     - Top (top_signoff_12)
+     - Slice (slice_signoff_15)
+     - Top (top_signoff_15)
      - Both levels
      - Limit
    * - Static drop, VDD
      - 0.55%
-     - 0.96%
-     - 1.51%
+     - 0.86%
+     - 1.41%
      - 0.75%, 2.25%, 3%
    * - Static drop, VSS
      - 0.52%
-     - 1.86%
-     - 2.38%
+     - 1.25%
+     - 1.77%
      - 0.75%, 2.25%, 3%
    * - Power on test=workload, TT
-     - 64.78 mW
-     - 265.28 mW, the four slices included
+     - 64.73 mW
+     - 265.03 mW, the four slices included
      -
      -
 
@@ -436,16 +436,16 @@ In shift mode every port has 6,000 ps of the 10 ns period. A context other than 
      - as in Floorplan inside the block
    * - supply
      - M7 straps crossing the slice's M6 pins at x = 4.536 + 10.8k um (VDD) and 9.936 + 10.8k um (VSS) from its own left edge, and a drop of at most 0.75% inside the slice
-     - 0.55% VDD, 0.52% VSS (slice_signoff_12)
+     - 0.55% VDD, 0.52% VSS (slice_signoff_15)
    * - clock edge
      - at most 60 ps at the slice's clk pin at SS
-     - 42.2 to 43.4 ps at SS, 34.6 to 36.1 ps at FF (own_checks_08)
+     - 30.5 to 31.7 ps at SS, 23.2 to 24.4 ps at FF (own_checks_11)
    * - drive and load
      - inputs driven by a BUFx4_ASAP7_75t_R or a stronger cell, outputs loaded with at most 4 fF
      - not measured
    * - port timing
      - in each copy and group, a need no larger than the -max at SS and an allow no smaller than the -min at FF, from flat timing of the functional mode ('Slice port budgets', section 'Method')
-     - largest need 497.9 ps (``cmb_`` of u_slice2, -max 580), smallest allow -22.4 ps (``cmb_`` of u_slice3, -min -35), in run own_checks_08
+     - largest need 509.7 ps (``app_`` of u_slice2, -max 533.4), smallest allow -33.4 ps (``cmb_`` of u_slice3, -min -35), in run own_checks_11
    * - margins
      - 27 ps of setup and 8 ps of hold uncertainty, 5% derate on the cells and 10% on the SRAMs
      - the same in the top's constraints
@@ -453,7 +453,7 @@ In shift mode every port has 6,000 ps of the 10 ns period. A context other than 
      - the request rules of Interface, section 'Slice ports'
      - by the design of the top's sequencer and spine
 
-In the released layout the ``cmb_`` budgets are covered by 82.1 ps (-max) and 12.6 ps (-min). Every other group keeps at least 37 ps of its -max (``app_`` of u_slice2, 496.4 ps) and needs no -min below 13.5 ps (``cnt_`` of u_slice3).
+In the released layout the ``cmb_`` budgets are covered by 139.8 ps (-max, a need of 440.2 ps in u_slice2) and by 1.6 ps only (-min, an allow of -33.4 ps in u_slice3 at FF). Every other group keeps at least 23.7 ps of its -max (``app_`` of u_slice2, 509.7 ps) and needs no -min below 18.3 ps (``pri_`` outputs of u_slice2).
 
 Timing model
 ~~~~~~~~~~~~
@@ -467,7 +467,7 @@ The views have these limits:
 - The SRAM has a typical model only, which every corner's view uses with its 10% derate.
 - They hold only in a context that meets the budget set above.
 
-Flat timing across both levels, with the netlists and extractions of both, remains the reference, and it passed with +21.9 ps of setup and +1.0 ps of hold in run own_checks_08. The hold figure is that of the path from scan_in[19] to u_spine.g_prior_skid[5].entry_data[25] at FF, which passes with little to spare. The port's input delay refers to the clock pin of a spine register, whose latency flat timing gives as 204.4 ps and sign-off as 215.2 ps, so top_signoff_12 reads the same path at +11.8 ps. The views are timed on the same extraction as sign-off's. On the router's own extraction, which gives the slice's nets about 6% more capacitance, they had been up to 5.5 ps optimistic on output hold (run Slice timing views against flat timing). ``make model-timing`` compares the views with flat timing through the same slice pins, for every port group in each of the four placements, in both modes at SS and FF, and fails where a view is more than 5 ps optimistic. In run own_checks_08 the largest differences, view minus flat slack over the four placements, were:
+Flat timing across both levels, with the netlists and extractions of both, remains the reference, and it passed with +26.9 ps of setup and +10.3 ps of hold in run own_checks_11. The hold figure is that of dec_app_data inputs into the spine at FF. An input delay refers to the clock pin of the register nearest the mean arrival over the registers of both levels, which the slices pull earlier at FF than the mean over the top's own registers that the top's flow and sign-off see (run record flat_hold_01), so the top's clk inputs are repaired for 15 ps more hold than its other paths (run record spares_01). The views are timed on the same extraction as sign-off's. On the router's own extraction, which gives the slice's nets about 6% more capacitance, they had been up to 5.5 ps optimistic on output hold (run Slice timing views against flat timing). ``make model-timing`` compares the views with flat timing through the same slice pins, for every port group in each of the four placements, in both modes at SS and FF, and fails where a view is more than 5 ps optimistic. In run own_checks_11 the largest differences, view minus flat slack over the four placements, were:
 
 .. list-table::
    :header-rows: 1
@@ -478,17 +478,17 @@ Flat timing across both levels, with the netlists and extractions of both, remai
      - FF setup (ps)
      - FF hold (ps)
    * - inputs (``seq_``, ``cap_``, ``pri_``, ``app_``, ``wgt_``, rst_n, ``scan_``)
-     - +0.2 to +1.7
-     - -2.5 to -1.3
-     - +0.9 to +1.7
-     - -1.8 to -0.8
+     - +0.4 to +1.0
+     - -1.6 to -0.5
+     - +0.2 to +1.1
+     - -1.3 to -0.4
    * - outputs (``pri_``, ``cmb_``, ``cnt_``, ``scan_``)
-     - -3.9 to -1.4
-     - +1.1 to +1.8
-     - -2.7 to +0.6
-     - +1.0 to +1.5
+     - -3.0 to -1.6
+     - +0.7 to +1.5
+     - -1.8 to +1.7
+     - +0.2 to +0.9
 
-A positive difference means that the view is optimistic. The view gives the top's clock net the slice's clock pin as one lumped load (12.8 fF in the slow view, 14.9 fF in the fast), so the clock reaches the view's pin about 1 to 2 ps later than the slice's first clock buffer flat. Inputs therefore read slightly optimistic for setup, outputs slightly optimistic for hold. Single pins can differ more than the worst path of their group. In the same run the view was 3.1 ps optimistic on the hold of u_slice0/cmb_data[1] at SS and 3.7 ps optimistic on the setup of u_slice0/cmb_data[11] at FF. A context that reuses the views should keep at least 4 ps of setup and hold margin on the slice's outputs, or time flat.
+A positive difference means that the view is optimistic. The view gives the top's clock net the slice's clock pin as one lumped load (8.9 fF in the slow view, 9.9 fF in the fast), so the clock reaches the view's pin about 1 to 2 ps later than the slice's first clock buffer flat. Inputs therefore read slightly optimistic for setup, outputs slightly optimistic for hold. Single pins can differ more than the worst path of their group. In the same run the view was at most 2.4 ps optimistic on a single pin, the hold of u_slice1/cmb_data[60] at SS. A context that reuses the views should keep at least 4 ps of setup and hold margin on the slice's outputs, or time flat.
 
 Firmware sequence
 -----------------

@@ -3,7 +3,7 @@ Specification
 
 Giessenite-RRC is the soft-LLR retry combiner in the read-recovery path of a nearline disk controller. When a sector fails LDPC decode, the block keeps the three latest reads of its 36,864-position codeword as 5-bit detector LLRs and combines them, each scaled by a 6-bit reliability weight, into 6-bit LLRs for the decoder. After each failed decode it turns the decoder's a-posteriori LLRs into extrinsics and streams them to the trellis detector as priors for its next pass over a read. The controller holds two combiners, one for each actuator, and each of them is one instance of this block.
 
-The block is built in ASAP7 for 1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C). It consists of four placements of one hardened slice (rrc_slice), each holding twelve SRAM macros, around a spine (rrc_top) that holds the port pipelines, the retry sequencer, the weight update and the registers. In all it holds about 59,000 placed cells and 48 macros. Its ports, beat formats, commands, registers and resets are specified in Interface, and the slice port contract in its section 'Slice ports'.
+The block is built in ASAP7 for 1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C). It consists of four placements of one hardened slice (rrc_slice), each holding twelve SRAM macros, around a spine (rrc_top) that holds the port pipelines, the retry sequencer, the weight update and the registers. In all it holds about 59,000 placed function cells, 1,216 spare cells for metal-only changes and 48 macros. Its ports, beat formats, commands, registers and resets are specified in Interface, and the slice port contract in its section 'Slice ports'.
 
 Data organization
 -----------------
@@ -245,17 +245,17 @@ The first estimate was about 24,000 cells per slice and 14,000 of the top's own,
    * - rrc_slice
      - 24,000
      - 7,582
-     - 9,349
-     - slice_signoff_12
+     - 9,138, and 192 spare cells
+     - slice_signoff_15
    * - rrc_top, own cells
      - 14,000
      - 15,732
-     - 22,059
-     - top_signoff_12
+     - 22,414, and 448 spare cells
+     - top_signoff_15
    * - block
      - 110,000
      - 46,060
-     - 4 x 9,349 + 22,059 = 59,455
+     - 4 x 9,138 + 22,414 = 58,966, and 1,216 spare cells
      -
 
 Combine pipeline
@@ -545,7 +545,7 @@ A cluster holds 16 cells, all in the RVT flavour.
      - 1
      - a constant one for a fix, its output open
 
-Each cluster is three rows tall and 2.43 um wide, and is placed fixed. The count is about 2% of a level's logic cells after routing, and the spacing is set by the reach of a cluster, which must be at most 30 um from every logic cell to the nearest point of a full cluster on the routed layout. The clusters are placed after global placement, at a reach of 28 um in the slice and 25 um in the top, so that the cells that the clock tree and the repairs add later stay within the limit.
+Each cluster is three rows tall and 2.43 um wide, and is placed fixed. The count is about 2% of a level's logic cells after routing, and the spacing is set by the reach of a cluster, which must be at most 30 um from every logic cell to the nearest point of a full cluster on the routed layout. The clusters are placed after global placement, at a reach of 28 um in the slice and 25 um in the top, so that the cells that the clock tree and the repairs add later stay within the limit. Each cluster goes where it reaches the most logic cells that no cluster reaches yet, until every logic cell is reached and the level has its minimum count of clusters, and any further cluster goes to the logic cell farthest from all of them.
 
 .. list-table::
    :header-rows: 1
@@ -570,13 +570,13 @@ Each cluster is three rows tall and 2.43 um wide, and is placed fixed. The count
    :width: 240
    :alt: the routed slice's logic cells and its twelve spare clusters
 
-   The slice's spare clusters (red, drawn enlarged) over its routed logic cells, from make picture-spares.
+   The slice's spare clusters (red, drawn enlarged) over its routed logic cells, from make picture-spares on release 1.2 (make_signoff_10).
 
 .. figure:: images/rrc_top_spares.png
    :width: 300
    :alt: the routed top's logic cells and its 28 spare clusters in the spine and strips
 
-   The top's spare clusters in the spine and strips, from make picture-spares.
+   The top's spare clusters in the spine and strips, from make picture-spares on release 1.2 (make_signoff_10).
 
 The block thus holds 4 x 192 + 448 = 1,216 spare cells. In the slice the clusters spread over all rows, the pin channels between the macro columns included. In the top they lie in the spine and in the north and south strips only, and none stands in the channel between the upper and lower slices or between a slice and the core edge. The port buffers and repeaters that the top places in that channel (52 cells in release 1.1, up to 106 um from the spine) are outside the reach rule and are reported apart.
 
