@@ -104,21 +104,21 @@ top_signoff_13,rrc_top,3051fcd,release 1.1 rebuilt: SIGNOFF PASS (30 passed; drc
 own_checks_09,both,3051fcd,own checks of make_signoff_08 (flat +21.9 ps setup and +1.0 ps hold; all pass),+21.9,0,+1.0,,,,,release_1_1.rst
 top_record_12,rrc_top,3051fcd,release 1.1 sign-off with --record on the build of make_signoff_08: SIGNOFF PASS (16.1 min); runs/signoff.csv renewed,+28.4,0,+11.8,,0,4377,87,release_1_1.rst
 ci_01,both,3051fcd,.ci/run on a clean clone of commit dc80a84 with CI=true and an empty HOME: pass (5.4 min),,,,,,,,release_1_1.rst
-slice_drc_seed_04,rrc_slice,3051fcd,sign-off drc with seed 2 on slice_signoff_13 (pass; 40 of 198 windows, 17 new; 21812 stock markers),,,,,0,,,release_1_1.rst
-slice_drc_seed_05,rrc_slice,3051fcd,sign-off drc with seed 3 on slice_signoff_13 (pass; 40 of 198 windows, 13 new; 21006 stock markers),,,,,0,,,release_1_1.rst
-slice_drc_seed_06,rrc_slice,3051fcd,sign-off drc with seed 4 on slice_signoff_13 (pass; 40 of 198 windows, 10 new; 21150 stock markers),,,,,0,,,release_1_1.rst
-slice_drc_seed_07,rrc_slice,3051fcd,sign-off drc with seed 5 on slice_signoff_13 (pass; 40 of 198 windows, 8 new; 20650 stock markers in 11 rules, one of them M4.S.4),,,,,0,,,release_1_1.rst
-slice_drc_seed_08,rrc_slice,3051fcd,sign-off drc with seed 6 on slice_signoff_13 (pass; 40 of 198 windows, 10 new; 22017 stock markers),,,,,0,,,release_1_1.rst
-slice_drc_seed_09,rrc_slice,3051fcd,sign-off drc with seed 7 on slice_signoff_13 (pass; 40 of 198 windows, 9 new; 21245 stock markers),,,,,0,,,release_1_1.rst
-slice_drc_seed_10,rrc_slice,3051fcd,sign-off drc with seed 8 on slice_signoff_13 (pass; 40 of 198 windows, 6 new; 21955 stock markers),,,,,0,,,release_1_1.rst
-slice_drc_seed_11,rrc_slice,3051fcd,sign-off drc with seed 9 on slice_signoff_13 (pass; 40 of 198 windows, 4 new; 21262 stock markers in 11 rules, one of them M4.S.4; 117 distinct windows in seeds 1 to 9),,,,,0,,,release_1_1.rst
-drc_seed_08,rrc_top,3051fcd,sign-off drc with seed 2 on top_signoff_13 (pass; 192 of 960 windows, 87 new),,,,,0,,,release_1_1.rst
-drc_seed_09,rrc_top,3051fcd,sign-off drc with seed 3 on top_signoff_13 (pass; 192 of 960 windows, 67 new),,,,,0,,,release_1_1.rst
-drc_seed_10,rrc_top,3051fcd,sign-off drc with seed 4 on top_signoff_13 (pass; 192 of 960 windows, 55 new),,,,,0,,,release_1_1.rst
-drc_seed_11,rrc_top,3051fcd,sign-off drc with seed 5 on top_signoff_13 (pass; 192 of 960 windows, 47 new),,,,,0,,,release_1_1.rst
-drc_seed_12,rrc_top,3051fcd,sign-off drc with seed 6 on top_signoff_13 (pass; 192 of 960 windows, 51 new),,,,,0,,,release_1_1.rst
-drc_seed_13,rrc_top,3051fcd,sign-off drc with seed 7 on top_signoff_13 (pass; 192 of 960 windows, 41 new),,,,,0,,,release_1_1.rst
-drc_seed_14,rrc_top,3051fcd,sign-off drc with seed 8 on top_signoff_13 (pass; 192 of 960 windows, 30 new; 570 distinct windows in seeds 1 to 8),,,,,0,,,release_1_1.rst
+slice_drc_seed_04,rrc_slice,3051fcd,"sign-off drc with seed 2 on slice_signoff_13 (pass; 40 of 198 windows, 17 new; 21812 stock markers)",,,,,0,,,release_1_1.rst
+slice_drc_seed_05,rrc_slice,3051fcd,"sign-off drc with seed 3 on slice_signoff_13 (pass; 40 of 198 windows, 13 new; 21006 stock markers)",,,,,0,,,release_1_1.rst
+slice_drc_seed_06,rrc_slice,3051fcd,"sign-off drc with seed 4 on slice_signoff_13 (pass; 40 of 198 windows, 10 new; 21150 stock markers)",,,,,0,,,release_1_1.rst
+slice_drc_seed_07,rrc_slice,3051fcd,"sign-off drc with seed 5 on slice_signoff_13 (pass; 40 of 198 windows, 8 new; 20650 stock markers in 11 rules, one of them M4.S.4)",,,,,0,,,release_1_1.rst
+slice_drc_seed_08,rrc_slice,3051fcd,"sign-off drc with seed 6 on slice_signoff_13 (pass; 40 of 198 windows, 10 new; 22017 stock markers)",,,,,0,,,release_1_1.rst
+slice_drc_seed_09,rrc_slice,3051fcd,"sign-off drc with seed 7 on slice_signoff_13 (pass; 40 of 198 windows, 9 new; 21245 stock markers)",,,,,0,,,release_1_1.rst
+slice_drc_seed_10,rrc_slice,3051fcd,"sign-off drc with seed 8 on slice_signoff_13 (pass; 40 of 198 windows, 6 new; 21955 stock markers)",,,,,0,,,release_1_1.rst
+slice_drc_seed_11,rrc_slice,3051fcd,"sign-off drc with seed 9 on slice_signoff_13 (pass; 40 of 198 windows, 4 new; 21262 stock markers in 11 rules, one of them M4.S.4; 117 distinct windows in seeds 1 to 9)",,,,,0,,,release_1_1.rst
+drc_seed_08,rrc_top,3051fcd,"sign-off drc with seed 2 on top_signoff_13 (pass; 192 of 960 windows, 87 new)",,,,,0,,,release_1_1.rst
+drc_seed_09,rrc_top,3051fcd,"sign-off drc with seed 3 on top_signoff_13 (pass; 192 of 960 windows, 67 new)",,,,,0,,,release_1_1.rst
+drc_seed_10,rrc_top,3051fcd,"sign-off drc with seed 4 on top_signoff_13 (pass; 192 of 960 windows, 55 new)",,,,,0,,,release_1_1.rst
+drc_seed_11,rrc_top,3051fcd,"sign-off drc with seed 5 on top_signoff_13 (pass; 192 of 960 windows, 47 new)",,,,,0,,,release_1_1.rst
+drc_seed_12,rrc_top,3051fcd,"sign-off drc with seed 6 on top_signoff_13 (pass; 192 of 960 windows, 51 new)",,,,,0,,,release_1_1.rst
+drc_seed_13,rrc_top,3051fcd,"sign-off drc with seed 7 on top_signoff_13 (pass; 192 of 960 windows, 41 new)",,,,,0,,,release_1_1.rst
+drc_seed_14,rrc_top,3051fcd,"sign-off drc with seed 8 on top_signoff_13 (pass; 192 of 960 windows, 30 new; 570 distinct windows in seeds 1 to 8)",,,,,0,,,release_1_1.rst
 ci_02,both,3051fcd,.ci/run on a clean clone of commit d002731 with CI=true and an empty HOME: pass (4.0 min on an idle machine),,,,,,,,release_1_1.rst
 flat_hold_path,both,3051fcd,flat timing func FF on the release 1.1 build with the path reported in full (scan_in[19] hold +1.0 ps; reference 204.4 ps inside u_slice3),,,+1.0,,,,,flat_hold_01.rst
 flat_hold_signoff_ref,both,3051fcd,probe: flat timing func FF with sign-off's clk reference pin (hold +11.8 ps; reference 215.2 ps),,,+11.8,,,,,flat_hold_01.rst
@@ -138,3 +138,18 @@ input_hold_trial_03,rrc_top,3051fcd,top from the tree on with the balance at 193
 top_record_13a,rrc_top,3051fcd,record run of input_hold_trial_03 against another build's slice report (fail on levels; figures not kept; its parasitics gave flat +26.9/+10.3 ps and skew 39.3 ps),+38.4,,+17.0,,0,4453.1,,spares_01.rst
 slice_record_13,rrc_slice,3051fcd,record run on a build of 4618739 (pass; renews runs/signoff.csv),+33.0,,+10.2,,0,1408.5,,release_1_2.rst
 top_record_13,rrc_top,3051fcd,record run on a build of 4618739 (pass; renews runs/signoff.csv),+38.4,,+17.0,,0,4453.1,,release_1_2.rst
+make_signoff_10,both,3051fcd,make signoff of a clean clone of 3f47e45 (release 1.2): both levels SIGNOFF PASS and every own check passed (1290 s),,,,,0,,,release_1_2.rst
+slice_signoff_15,rrc_slice,3051fcd,release 1.2 sign-off SIGNOFF PASS (29 passed; lock passed; goal 18745 of 18850 um2),+33.0,0,+10.2,0,0,1409,65,release_1_2.rst
+top_signoff_15,rrc_top,3051fcd,release 1.2 sign-off SIGNOFF PASS (30 passed; lock passed; goal 93568 of 94000 um2),+38.4,0,+17.0,,0,4453,87,release_1_2.rst
+own_checks_11,both,3051fcd,own checks in make_signoff_10 (pass; flat +26.9 ps setup and +10.3 ps hold; spares pass and five bad cases fail as they must),+26.9,,+10.3,,,,,release_1_2.rst
+slice_release_13,rrc_slice,3051fcd,signoff --release of release 1.2 (pass),+33.0,,+10.2,,0,1408.5,,release_1_2.rst
+top_release_13,rrc_top,3051fcd,signoff --release of release 1.2 (pass),+38.4,,+17.0,,0,4453.1,,release_1_2.rst
+slice_record_14,rrc_slice,3051fcd,signoff --record of release 1.2 (pass; runs/signoff.csv unchanged),+33.0,,+10.2,,0,1408.5,,release_1_2.rst
+top_record_14,rrc_top,3051fcd,signoff --record of release 1.2 (pass; runs/signoff.csv unchanged),+38.4,,+17.0,,0,4453.1,,release_1_2.rst
+latency_bad_01,rrc_slice,3051fcd,clock latency check on a copy of the release 1.2 slice DEF with spare_00_12 renamed (fails as it must: unclocked_flop/CLK has no clock arrival),,,,,,,,release_1_2.rst
+drc_seed_15,rrc_top,3051fcd,"sign-off drc with seed 2 on release 1.2 (pass; 192 of 960 windows, 93 new)",,,,,0,,,release_1_2.rst
+drc_seed_16,rrc_top,3051fcd,"sign-off drc with seed 3 on release 1.2 (pass; 192 of 960 windows, 74 new)",,,,,0,,,release_1_2.rst
+drc_seed_17,rrc_top,3051fcd,"sign-off drc with seed 4 on release 1.2 (pass; 192 of 960 windows, 56 new; 415 distinct windows in seeds 1 to 4)",,,,,0,,,release_1_2.rst
+slice_drc_seed_12,rrc_slice,3051fcd,"sign-off drc with seed 2 on release 1.2 (pass; 40 of 198 windows, 17 new)",,,,,0,,,release_1_2.rst
+slice_drc_seed_13,rrc_slice,3051fcd,"sign-off drc with seed 3 on release 1.2 (pass; 40 of 198 windows, 14 new)",,,,,0,,,release_1_2.rst
+slice_drc_seed_14,rrc_slice,3051fcd,"sign-off drc with seed 4 on release 1.2 (pass; 40 of 198 windows, 10 new; 81 distinct windows in seeds 1 to 4)",,,,,0,,,release_1_2.rst
