@@ -228,6 +228,18 @@ After the release the layout was drawn again with ``signoff run signoff/NAME.tom
    rrc_slice  seed   1    2    3    4
               new   40   17   14   10     81 of 198 windows (40.9%)
 
+CI
+--
+
+``.ci/run`` ran on a clean clone of commit 4c0ff86, with CI=true, an empty HOME and a new build folder (run ci_03), and failed after 301 s at the test that survivor 13 must fail:
+
+.. code-block:: text
+
+   checks.mk:201: flow/spares.mk: No such file or directory
+   FAIL survivor_13: no 'expected response 0, seen X' in bench/logs
+
+The survivors' tests run make in a copy of part of the project, and that copy lacked the spare plan that checks.mk now reads. Commit 81cdeb0 adds the plan to the copy, and .ci/run then passed on a clean clone of it in 304 s (5.1 min) on an otherwise idle machine (run ci_04). Neither commit changes what the build makes.
+
 Open and unchecked
 ------------------
 

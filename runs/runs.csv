@@ -153,3 +153,5 @@ drc_seed_17,rrc_top,3051fcd,"sign-off drc with seed 4 on release 1.2 (pass; 192 
 slice_drc_seed_12,rrc_slice,3051fcd,"sign-off drc with seed 2 on release 1.2 (pass; 40 of 198 windows, 17 new)",,,,,0,,,release_1_2.rst
 slice_drc_seed_13,rrc_slice,3051fcd,"sign-off drc with seed 3 on release 1.2 (pass; 40 of 198 windows, 14 new)",,,,,0,,,release_1_2.rst
 slice_drc_seed_14,rrc_slice,3051fcd,"sign-off drc with seed 4 on release 1.2 (pass; 40 of 198 windows, 10 new; 81 distinct windows in seeds 1 to 4)",,,,,0,,,release_1_2.rst
+ci_03,both,3051fcd,.ci/run on a clean clone of commit 4c0ff86 with CI=true and an empty HOME: fail after 301 s (the survivors' source copy lacked flow/spares.mk),,,,,,,,release_1_2.rst
+ci_04,both,3051fcd,.ci/run on a clean clone of commit 81cdeb0 with CI=true and an empty HOME: pass (5.1 min on an idle machine),,,,,,,,release_1_2.rst
