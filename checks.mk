@@ -12,7 +12,7 @@ CHECK_PNR = env -u FLOW_SCAN_FREE $(PNR_EXE) -no_init -threads $(THREADS) -exit
   flat-timing clock-tree
 
 own-checks: check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top flat-timing clock-tree \
-  budgets-top model-timing check-sram-pads-bad check-spares check-spares-bad
+  budgets-top model-timing model-timing-top model-timing-bad check-sram-pads-bad check-spares check-spares-bad
 
 # top floorplan
 TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/placed.def
@@ -153,10 +153,15 @@ clock-tree: $(FLAT_INPUTS)
 # most MODEL_TOLERANCE ps in any group. The views give the top's clock net the
 # slice's clock pin as a lumped load, which alone makes them up to 2 ps
 # optimistic. The views are read where they lie and never made here.
-.PHONY: model-timing
+.PHONY: model-timing model-timing-top model-timing-bad
 MODEL_DIR = $(CHECKS_DIR)/model
 MODEL_VIEWS ?= $(TOP_SLICE_DIR)
 MODEL_TOLERANCE ?= 5
+MODEL_MODES ?= func shift
+MODEL_CORNERS ?= slow typical fast
+flat_corner_typical = TT
+MODEL_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(foreach corner,$(MODEL_CORNERS),$(call flat_top_spef,$(corner)) \
+  $(call flat_slice_spef,$(corner)))
 model_report = $(abspath $(MODEL_DIR))/$(1)_$(2)_$(3)
 model_view = $(if $(filter model,$(1)),LEFS="$(FLAT_LEFS) $(abspath $(MODEL_VIEWS))/rrc_slice.lef" \
   LIBS="$(call flat_libs,$(3)) $(abspath $(MODEL_VIEWS))/rrc_slice_$(3).lib" SDC=$(abspath constraints/rrc_top.$(2).sdc) \
@@ -168,14 +173,67 @@ model_session = VIEW=$(1) $(call model_view,$(1),$(2),$(3)) TOP_NETLIST=$(abspat
   $(CHECK_PNR) scripts/model_timing.tcl > $(MODEL_DIR)/$(1)_$(2)_$(3).log 2>&1 \
   || { failed=1; grep -h "ERROR\|FAIL" $(MODEL_DIR)/$(1)_$(2)_$(3).log $(MODEL_DIR)/$(1)_$(2)_$(3).rpt 2>/dev/null | head -5; };
 
-model-timing: $(FLAT_INPUTS)
+model-timing: $(MODEL_INPUTS)
 	mkdir -p $(MODEL_DIR)
 	rm -f $(MODEL_DIR)/*.rpt $(MODEL_DIR)/*.sdc $(MODEL_DIR)/compare.txt
 	@failed=0; \
-	$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach view,model flat,$(call model_session,$(view),$(mode),$(corner))))) \
-	$(PYTHON) scripts/model_compare.py --dir $(MODEL_DIR) --tolerance $(MODEL_TOLERANCE) --out $(MODEL_DIR)/compare.txt \
-	  || failed=1; \
+	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(foreach view,model flat,$(call model_session,$(view),$(mode),$(corner))))) \
+	$(PYTHON) scripts/model_compare.py --dir $(MODEL_DIR) --modes $(MODEL_MODES) --corners $(MODEL_CORNERS) \
+	  --tolerance $(MODEL_TOLERANCE) --out $(MODEL_DIR)/compare.txt || failed=1; \
 	[ $$failed -eq 0 ]
+
+# the block's timing views against flat timing
+# The block view is a wrapper that holds one instance of the block's view, each
+# pin tied to a port of the block's name, and it is compared with both levels
+# timed flat at every port group, as chip integration would read the view. The
+# flat session goes first, because it resolves the block's constraints and
+# writes them for the wrapper with each reference register's clock arrival as a
+# number (scripts/top_view_timing.tcl). The views come from the hand-off rules
+# of the top, so this check builds them.
+# The reset inputs are listed and not judged. Their only check is a bound to the
+# first synchronizer stage that ignores the clock latency, and a view can give
+# their path only against its clock pin, which reads 160 to 320 ps optimistic.
+MODEL_TOP_DIR = $(CHECKS_DIR)/model_top
+MODEL_TOP_VIEWS ?= $(TOP_BUILD)
+MODEL_TOP_LISTED = rst_n:input:setup cfg_rst_n:input:setup
+top_view_session = VIEW=$(1) MODE=$(2) CORNER_NAME=$(3) LEFS="$(FLAT_LEFS)" \
+  LIBS="$(call flat_libs,$(3))$(if $(filter block,$(1)), $(abspath $(5))/rrc_top_$(3).lib)" \
+  SDC=$(if $(filter flat,$(1)),$(abspath constraints/rrc_top.$(2).sdc) WRITE_SDC=$(abspath $(4))/flat_$(2)_$(3).sdc,$(abspath $(4))/flat_$(2)_$(3).sdc) \
+  TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) \
+  TOP_SPEF=$(abspath $(call flat_top_spef,$(3))) SLICE_SPEF=$(abspath $(call flat_slice_spef,$(3))) \
+  REPORT=$(abspath $(4))/$(1)_$(2)_$(3).rpt $(CHECK_PNR) scripts/top_view_timing.tcl > $(4)/$(1)_$(2)_$(3).log 2>&1 \
+  || { failed=1; grep -h "ERROR\|FAIL" $(4)/$(1)_$(2)_$(3).log $(4)/$(1)_$(2)_$(3).rpt 2>/dev/null | head -5; };
+top_view_compare = $(PYTHON) scripts/model_compare.py --level top --dir $(1) --modes $(2) --corners $(3) \
+  --tolerance $(MODEL_TOLERANCE) --listed $(MODEL_TOP_LISTED) --out $(1)/compare.txt
+
+model-timing-top: $(MODEL_INPUTS) $(foreach corner,$(MODEL_CORNERS),$(MODEL_TOP_VIEWS)/rrc_top_$(corner).lib)
+	mkdir -p $(MODEL_TOP_DIR)
+	rm -f $(MODEL_TOP_DIR)/*.rpt $(MODEL_TOP_DIR)/*.sdc $(MODEL_TOP_DIR)/*.v $(MODEL_TOP_DIR)/compare.txt
+	@failed=0; \
+	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(foreach view,flat block,\
+	  $(call top_view_session,$(view),$(mode),$(corner),$(MODEL_TOP_DIR),$(MODEL_TOP_VIEWS))))) \
+	$(call top_view_compare,$(MODEL_TOP_DIR),$(MODEL_MODES),$(MODEL_CORNERS)) || failed=1; \
+	[ $$failed -eq 0 ]
+
+# The bad view is the block's slow view with the hold arcs of every dec_app_
+# input made 20 ps optimistic. The comparison must fail on that group and on
+# nothing else.
+MODEL_BAD_DIR = $(CHECKS_DIR)/model_bad
+MODEL_BAD_SOURCE ?= $(TOP_BUILD)/rrc_top_slow.lib
+
+model-timing-bad: $(MODEL_INPUTS) $(MODEL_BAD_SOURCE)
+	rm -rf $(MODEL_BAD_DIR)
+	mkdir -p $(MODEL_BAD_DIR)
+	$(PYTHON) tests/cases/optimistic_view.py --lib $(MODEL_BAD_SOURCE) --prefix dec_app_ --check hold --by 20 \
+	  --out $(MODEL_BAD_DIR)/rrc_top_slow.lib
+	@failed=0; \
+	$(foreach view,flat block,$(call top_view_session,$(view),func,slow,$(MODEL_BAD_DIR),$(MODEL_BAD_DIR))) \
+	$(call top_view_compare,$(MODEL_BAD_DIR),func,slow) > $(MODEL_BAD_DIR)/compare.log; status=$$?; \
+	fails=$$(grep -c "^FAIL" $(MODEL_BAD_DIR)/compare.log); \
+	if [ $$failed -eq 0 ] && [ $$status -eq 1 ] && [ $$fails -eq 1 ] && \
+	  grep -q "^FAIL: view optimistic by more than .*: dec_app_ input rrc_top func slow hold" $(MODEL_BAD_DIR)/compare.log; then \
+	  grep "^FAIL" $(MODEL_BAD_DIR)/compare.log; echo "MODEL TIMING BAD CASE PASS"; \
+	else tail -5 $(MODEL_BAD_DIR)/compare.log; echo "MODEL TIMING BAD CASE FAIL: the check did not fail on the dec_app_ hold alone"; exit 1; fi
 
 # SRAM pads
 # The pad stage's check must fail on the grid as drawn before the stage. The
