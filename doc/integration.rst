@@ -458,7 +458,7 @@ In the released layout the ``cmb_`` budgets are covered by 139.8 ps (-max, a nee
 Timing model
 ~~~~~~~~~~~~
 
-The slice's timing views model it at its pins, so that the top can be timed without the slice's netlist. Each corner's view (slow at SS, typical at TT, fast at FF) is written from the routed database, the extraction that sign-off makes of it and the functional constraints with propagated clocks, in a router session of its own, so that no setting of one corner carries into the next. The constraints are read without their driving cells, so that each input is modelled over the transition that the context delivers, and without the load on the clock port, which stands for the top's wire and would otherwise be added to the slice's own clock pin. scan_en is left free in these sessions rather than held at 0. The block's own views are written per corner in the same way, without driving cells, on the slice's view of the same corner. They were not compared with flat timing.
+The slice's timing views model it at its pins, so that the top can be timed without the slice's netlist. Each corner's view (slow at SS, typical at TT, fast at FF) is written from the routed database, the extraction that sign-off makes of it and the functional constraints with propagated clocks, in a router session of its own, so that no setting of one corner carries into the next. The constraints are read without their driving cells, so that each input is modelled over the transition that the context delivers, and without the load on the clock port, which stands for the top's wire and would otherwise be added to the slice's own clock pin. scan_en is left free in these sessions rather than held at 0. The block's own views are written per corner in the same way, without driving cells, on the slice's view of the same corner, but with scan_en held at 0. Both sets are compared with flat timing below.
 
 The views have these limits:
 
@@ -467,28 +467,58 @@ The views have these limits:
 - The SRAM has a typical model only, which every corner's view uses with its 10% derate.
 - They hold only in a context that meets the budget set above.
 
-Flat timing across both levels, with the netlists and extractions of both, remains the reference, and it passed with +26.9 ps of setup and +10.3 ps of hold in run own_checks_11. The hold figure is that of dec_app_data inputs into the spine at FF. An input delay refers to the clock pin of the register nearest the mean arrival over the registers of both levels, which the slices pull earlier at FF than the mean over the top's own registers that the top's flow and sign-off see (run record flat_hold_01), so the top's clk inputs are repaired for 15 ps more hold than its other paths (run record spares_01). The views are timed on the same extraction as sign-off's. On the router's own extraction, which gives the slice's nets about 6% more capacitance, they had been up to 5.5 ps optimistic on output hold (run Slice timing views against flat timing). ``make model-timing`` compares the views with flat timing through the same slice pins, for every port group in each of the four placements, in both modes at SS and FF, and fails where a view is more than 5 ps optimistic. In run own_checks_11 the largest differences, view minus flat slack over the four placements, were:
+Flat timing across both levels, with the netlists and extractions of both, remains the reference, and it passed with +26.9 ps of setup and +10.3 ps of hold in run own_checks_11. The hold figure is that of dec_app_data inputs into the spine at FF. An input delay refers to the clock pin of the register nearest the mean arrival over the registers of both levels, which the slices pull earlier at FF than the mean over the top's own registers that the top's flow and sign-off see (run record flat_hold_01), so the top's clk inputs are repaired for 15 ps more hold than its other paths (run record spares_01). The views are timed on the same extraction as sign-off's. On the router's own extraction, which gives the slice's nets about 6% more capacitance, they had been up to 5.5 ps optimistic on output hold (run Slice timing views against flat timing).
+
+Two of the project's own checks compare the views with flat timing, in both modes at SS, TT and FF, and fail where a view is more than 5 ps optimistic in any port group. ``make model-timing`` times the slice's views through the same slice pins as flat timing, for every port group in each of the four placements. ``make model-timing-top`` times the block's views in a wrapper that holds one instance of the view, with each pin tied to a port of the block's name, against both levels timed flat, for every port group of the block. Both analyses of the block read its constraints with each port budget counted from the same fixed times, the clock arrivals at the reference register that the flat analysis picks (late for input setup and output hold, early for the others). The view has no clock path outside its pins, so the flat analysis leaves out the common path credit between that register and the port's own (see below). The table gives the largest difference of each view and corner, view minus flat slack over all port groups, and the group that gave it. A positive difference means that the view is optimistic.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - SS setup (ps)
-     - SS hold (ps)
-     - FF setup (ps)
-     - FF hold (ps)
-   * - inputs (``seq_``, ``cap_``, ``pri_``, ``app_``, ``wgt_``, rst_n, ``scan_``)
-     - +0.4 to +1.0
-     - -1.6 to -0.5
-     - +0.2 to +1.1
-     - -1.3 to -0.4
-   * - outputs (``pri_``, ``cmb_``, ``cnt_``, ``scan_``)
-     - -3.0 to -1.6
-     - +0.7 to +1.5
-     - -1.8 to +1.7
-     - +0.2 to +0.9
+   * - View
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Run
+   * - rrc_slice_slow
+     - SS
+     - +1.0, ``seq_`` inputs of u_slice3
+     - +1.5, ``cmb_`` outputs of u_slice1
+     - view_timing_r12_slice
+   * - rrc_slice_typical
+     - TT
+     - +1.1, ``scan_`` inputs of u_slice3
+     - +1.5, ``cmb_`` outputs of u_slice1
+     - view_timing_r12_slice
+   * - rrc_slice_fast
+     - FF
+     - +1.7, ``pri_`` outputs of u_slice3
+     - +0.9, ``scan_`` outputs of u_slice2
+     - view_timing_r12_slice
+   * - rrc_top_slow
+     - SS
+     - 0.0, ``dec_app_`` inputs
+     - +4.2, ``det_llr_`` inputs
+     - view_timing_r12_top
+   * - rrc_top_typical
+     - TT
+     - 0.0, ``dec_llr_`` outputs
+     - +3.4, ``det_llr_`` inputs
+     - view_timing_r12_top
+   * - rrc_top_fast
+     - FF
+     - +0.1, ``axi_`` inputs
+     - +2.7, ``det_llr_`` inputs
+     - view_timing_r12_top
 
-A positive difference means that the view is optimistic. The view gives the top's clock net the slice's clock pin as one lumped load (8.9 fF in the slow view, 9.9 fF in the fast), so the clock reaches the view's pin about 1 to 2 ps later than the slice's first clock buffer flat. Inputs therefore read slightly optimistic for setup, outputs slightly optimistic for hold. Single pins can differ more than the worst path of their group. In the same run the view was at most 2.4 ps optimistic on a single pin, the hold of u_slice1/cmb_data[60] at SS. A context that reuses the views should keep at least 4 ps of setup and hold margin on the slice's outputs, or time flat.
+The figures are those of the functional mode. Shift mode gave the same within 0.1 ps for the slice and within 2.3 ps for the block, whose largest hold difference at FF was +2.2 ps there. Both runs used the layouts, sign-off extractions and views of release 1.2.
+
+The slice's view gives the top's clock net the slice's clock pin as one lumped load (8.9 fF in the slow view, 9.9 fF in the fast), so the clock reaches the view's pin about 1 to 2 ps later than the slice's first clock buffer flat. Inputs therefore read slightly optimistic for setup, outputs slightly optimistic for hold. Single pins can differ more than the worst path of their group. In run view_timing_r12_slice the slice's view was at most 2.4 ps optimistic on a single pin, the hold of u_slice1/cmb_data[60] at SS. A context that reuses the views should keep at least 4 ps of setup and hold margin on the slice's outputs, or time flat.
+
+The block's view gives each input pin the whole capacitance of its net as one lumped load. The driver that the block's constraints assume (BUFx4_ASAP7_75t_R) is slower into that load than into the resistive net flat, by up to 13.2 ps on the longest north inputs, so the view reads those inputs optimistic for hold and pessimistic for setup. Over the ``det_llr_`` group this is 4.2 ps at SS, and on single pins up to 13.3 ps at SS, 9.4 ps at TT and 7.1 ps at FF (the hold of det_llr_data[70] and [66], run view_timing_r12_top). Chip integration should keep 14 ps of hold margin on the ``det_llr_`` inputs when it times them through the view, or time flat. On every other port the block's view was at most 4.1 ps optimistic (the hold of scan_in[14] at SS).
+
+With the block's own constraints the flat analysis credits the clock path that an output's register shares with the reference register, 13.2 to 41.6 ps at SS and 8.2 to 24.2 ps at FF over the output groups (run view_timing_r12_crpr). The view cannot carry that credit, so its outputs read pessimistic by as much against the block's own sign-off figures. Inputs get no such credit in either analysis.
+
+rst_n and cfg_rst_n are listed in the check and not judged. The block bounds each to its first synchronizer stage at 300 ps with the clock latency ignored (see Ports and budgets), while a view can give that path only against its clock pin, which makes it read 162 to 319 ps optimistic. Their only check is the block's own sign-off and flat timing, and the chip must not time them through the view.
 
 Firmware sequence
 -----------------
