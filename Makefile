@@ -9,6 +9,7 @@ SLOW_LIBS = $(foreach group,AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_2201
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SLICE_LAYOUT_LEFS = $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 comma := ,
 space := $(subst ,, )
@@ -23,7 +24,7 @@ SLICE_RESULTS = $(SLICE_WORK)/results/asap7/rrc_slice/base
 SLICE_STAMPS = $(SLICE_BUILD)/stamps
 
 # corner views of the slice's cells
-slice_corner_libs = $(foreach group,AO_RVT_$(1)_nldm_211120.lib.gz INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+slice_corner_libs = $(foreach group,AO_RVT_$(1)_nldm_211120.lib.gz INVBUF_RVT_$(1)_nldm_220122.lib.gz INVBUF_LVT_$(1)_nldm_220122.lib.gz \
   OA_RVT_$(1)_nldm_211120.lib.gz SEQ_RVT_$(1)_nldm_220123.lib SIMPLE_RVT_$(1)_nldm_211120.lib.gz,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 slice_corner_slow = SS
@@ -136,7 +137,7 @@ place-slice: $(SLICE_BUILD)/placed.def
 cts-slice: $(SLICE_RESULTS)/4_cts.odb
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts
-	$(call slice_flow,cts,do-cts)
+	$(call slice_flow,cts,do-cts CLOCK_TREE_STAGE=1)
 	@grep -A1 "^worst slack" $(abspath $(SLICE_BUILD))/flow_cts.log | tail -4
 
 # global route, with repair on its parasitics
@@ -195,6 +196,7 @@ route-slice: $(SLICE_BUILD)/final.def
 # bands open.
 SLICE_VIEWS = $(SLICE_BUILD)/views
 SLICE_HANDOFF = $(SLICE_BUILD)/rrc_slice.lef $(foreach corner,slow typical fast,$(SLICE_BUILD)/rrc_slice_$(corner).lib) \
+  $(SLICE_BUILD)/clock_insertion.txt \
   $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef $(SLICE_VIEWS)/rrc_slice.sdc
 
 handoff-slice: $(SLICE_HANDOFF)
@@ -222,7 +224,7 @@ $(SLICE_VIEWS)/rrc_slice.sdc: $(SLICE_STAMPS)/views
 # starts from the DEF.
 $(SLICE_VIEWS)/rrc_slice.spef: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/views
 	mkdir -p $(SLICE_VIEWS)
-	DEF=$(SLICE_RESULTS)/6_final.def LEFS="$(LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(abspath $@) \
+	DEF=$(SLICE_RESULTS)/6_final.def LEFS="$(SLICE_LAYOUT_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(abspath $@) \
 	  openroad -no_init -exit flow/scripts/extract.tcl > $(SLICE_VIEWS)/extract.log 2>&1 \
 	  || { tail -20 $(SLICE_VIEWS)/extract.log; exit 1; }
 
@@ -230,6 +232,21 @@ $(SLICE_BUILD)/rrc_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/rrc_
 	DESIGN_ODB=$(SLICE_RESULTS)/6_final.odb SPEF=$(abspath $(SLICE_VIEWS))/rrc_slice.spef SDC=$(abspath $(SLICE_VIEWS))/rrc_slice.sdc \
 	  LIBS="$(call slice_corner_libs,$(slice_corner_$*))" CORNER_NAME=$* OUT=$(abspath $@) FLOW_SCAN_FREE=1 \
 	  $(SLICE_PNR) flow/rrc_slice/views.tcl > $(SLICE_VIEWS)/$*.log 2>&1 || { tail -20 $(SLICE_VIEWS)/$*.log; exit 1; }
+
+# clock insertion delay from the pin to the registers, for the top's balance
+# Measured at SS and FF, each in a session of its own, at two pin slews that
+# bracket what the top's tree gives the pin.
+SLICE_CLOCK_SLEWS = 20 40
+$(SLICE_BUILD)/clock_insertion.txt: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/rrc_slice.sdc $(SLICE_VIEWS)/rrc_slice.spef \
+  flow/rrc_slice/clock_insertion.tcl
+	echo "# corner, pin slew, mean, earliest and latest register arrival (ps), registers" > $@.new
+	$(foreach corner,slow fast,DESIGN_ODB=$(SLICE_RESULTS)/6_final.odb SPEF=$(abspath $(SLICE_VIEWS))/rrc_slice.spef \
+	  SDC=$(abspath $(SLICE_VIEWS))/rrc_slice.sdc LIBS="$(call slice_corner_libs,$(slice_corner_$(corner)))" \
+	  CORNER_NAME=$(corner) PIN_SLEWS="$(SLICE_CLOCK_SLEWS)" OUT=$(abspath $(SLICE_VIEWS))/insertion_$(corner).txt \
+	  $(SLICE_PNR) flow/rrc_slice/clock_insertion.tcl > $(SLICE_VIEWS)/insertion_$(corner).log 2>&1 \
+	  || { tail -20 $(SLICE_VIEWS)/insertion_$(corner).log; exit 1; }; cat $(SLICE_VIEWS)/insertion_$(corner).txt >> $@.new;)
+	mv $@.new $@
+	cat $@
 
 $(SLICE_BUILD)/rrc_slice.lef: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/views
 	mkdir -p $(SLICE_VIEWS)
@@ -264,7 +281,7 @@ SLICE_LATENCY_LIMIT ?= 350
 SLICE_SLVT_LIMIT ?= 35
 slice_latency_log = $(SLICE_BUILD)/latency_$(1).log
 clock-latency-slice: $(SLICE_BUILD)/final.def
-	$(foreach corner,slow typical fast,DEF=$(abspath $<) LEFS="$(LEFS)" SDC=$(abspath $(SLICE_SDC)) \
+	$(foreach corner,slow typical fast,DEF=$(abspath $<) LEFS="$(SLICE_LAYOUT_LEFS)" SDC=$(abspath $(SLICE_SDC)) \
 	  LIBS="$(call slice_corner_libs,$(slice_corner_$(corner)))" SPEF=$(abspath $(SLICE_BUILD))/final.spef \
 	  CORNER_NAME=$(corner) LIMIT=$(SLICE_LATENCY_LIMIT) openroad -no_init -exit scripts/check_clock_latency.tcl \
 	  > $(call slice_latency_log,$(corner)) 2>&1; status=$$?; grep "^insertion\|^FAIL" $(call slice_latency_log,$(corner)); \
@@ -289,7 +306,7 @@ signoff-slice: $(SLICE_BUILD)/final.def
 # spare clusters over the routed logic of each level
 picture-spares: $(SLICE_BUILD)/final.def $(TOP_BUILD)/final.def
 	mkdir -p doc/images
-	$(PYTHON) scripts/spare_picture.py --def $(SLICE_BUILD)/final.def $(addprefix --lef ,$(wordlist 2,3,$(LEFS))) \
+	$(PYTHON) scripts/spare_picture.py --def $(SLICE_BUILD)/final.def $(addprefix --lef ,$(wordlist 2,4,$(SLICE_LAYOUT_LEFS))) \
 	  --png doc/images/rrc_slice_spares.png
 	$(PYTHON) scripts/spare_picture.py --def $(TOP_BUILD)/final.def $(addprefix --lef ,$(wordlist 2,3,$(LEFS))) \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(TOP_BUILD)/slice/rrc_slice.lef \
@@ -298,13 +315,13 @@ picture-spares: $(SLICE_BUILD)/final.def $(TOP_BUILD)/final.def
 picture-slice: $(SLICE_BUILD)/placed.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PNG=$(abspath doc/images/rrc_slice_place.png) \
-	  LEFS="$(LEFS)" \
+	  LEFS="$(SLICE_LAYOUT_LEFS)" \
 	  openroad -no_init -exit flow/scripts/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 
 picture-route-slice: $(SLICE_BUILD)/final.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PNG=$(abspath doc/images/rrc_slice_route.png) \
-	  LEFS="$(LEFS)" WIRES=1 WIDTH=300 \
+	  LEFS="$(SLICE_LAYOUT_LEFS)" WIRES=1 WIDTH=300 \
 	  openroad -no_init -exit flow/scripts/picture.tcl > $(SLICE_BUILD)/picture_route.log 2>&1
 
 # a close view of one strap landing on an SRAM supply pin, with the pin drawn from the SRAM's LEF

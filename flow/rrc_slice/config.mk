@@ -16,8 +16,19 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz
+
+# LVT buffers for the clock tree
+# The top builds its tree from LVT buffers, so the slice does too, and the
+# arrivals of both levels then scale more alike from SS to FF. The logic stays
+# RVT: LVT cells are barred in every stage but the clock tree's, whose make call
+# sets CLOCK_TREE_STAGE, and post_cts.tcl bars them again before its repair.
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+export FILL_CELLS = $(foreach vt,R L,$(addsuffix $(vt),$(FILL_CELLS_T)))
+export LOGIC_DONT_USE = *_ASAP7_75t_L
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(if $(CLOCK_TREE_STAGE),,$(LOGIC_DONT_USE))
 
 # floorplan
 # Core 105.408 x 172.8 um for 52% of 1,086 um2 of cells and 8,427 um2 of

@@ -6,8 +6,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SLICE_SDC := $(SDC_FILE)
-export MACRO_CLOCK_DRIVER = BUFx12f_ASAP7_75t_R
-export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
+export CTS_BUF_LIST = $(foreach cell,BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f,$(cell)_ASAP7_75t_L)
+export MACRO_CLOCK_DRIVER = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export MACRO_CLOCK_LEAD = 20
 
 # repair after the tree

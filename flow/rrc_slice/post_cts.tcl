@@ -133,6 +133,7 @@ global_connect
 # name of its own.
 set ::clock_tree_built 1
 source $::env(SLICE_SDC)
+set_dont_use $::env(LOGIC_DONT_USE)
 estimate_parasitics -placement
 report_clock_latency
 repair_timing_helper
