@@ -16,15 +16,24 @@ export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_STEP = 60
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_SPAN = 30
-export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
-export CLOCK_DELAY_MOST = 30
 
-# Mean insertion delay from the slice's clock pin to its registers at the slow
-# corner, from flat timing of the routed slice in place: 343.4 ps at the
-# registers less 150.0 ps at the pin with the slice of release 1.2, whose tree
-# is 17 ps shorter than the 210 ps of release 1.1's.
-export SLICE_CLOCK_INSERTION = 193
-export CLOCK_ROUTE_LEAD = 30
+# clock balance
+# The slice's insertion delay comes from the slice's own build (make
+# handoff-slice), and a new one redoes this stage. Delay cells are chosen from
+# these, up to CLOCK_DELAY_MOST on each branch.
+export SLICE_CLOCK_FILE = $(SLICE_VIEWS)/rrc_slice_clock.txt
+export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L \
+  HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L
+export CLOCK_DELAY_MOST = 8
+
+# Leads of the trial routes over the extraction of the routed top, in ps at SS
+# and FF, from run clock_estimate_01: the mean register arrival of each tree on
+# the trial routes less that on sign-off's parasitics. The routes overestimate
+# the capacitance of the wide-spaced clock wires, most in the top's own
+# register tree.
+export CLOCK_ROUTE_LEAD_REGISTERS = 34.0 12.1
+export CLOCK_ROUTE_LEAD_SLICES = 3.8 -3.9
+export CLOCK_ROUTE_LEAD_CFG = 4.0 -8.1
 
 # Clock wires are estimated on M5, which has 19 ohm/um against the platform's
 # 51 for clock wires.

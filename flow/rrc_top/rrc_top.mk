@@ -85,6 +85,13 @@ $(TOP_VIEW_FILES) &: $(TOP_STAMPS)/views
 
 views-top: $(TOP_VIEW_FILES)
 
+# The slice's clock insertion delay is read by the clock stage alone, whose
+# stamp holds its content.
+TOP_SLICE_CLOCK = $(TOP_VIEWS)/rrc_slice_clock.txt
+$(TOP_SLICE_CLOCK): $(TOP_SLICE_DIR)/clock_insertion.txt
+	mkdir -p $(TOP_VIEWS)
+	cp $< $@
+
 # floorplan and placement
 # The flow starts from the project's netlist. make -o keeps it from being made
 # again by the flow's own synthesis, so a new netlist clears the earlier results.
@@ -117,8 +124,8 @@ TOP_ROUTE_HOOKS = $(addprefix flow/rrc_top/,route.mk)
 $(TOP_STAMPS)/place: FORCE
 	@$(call content_stamp,$(TOP_PLACE_HOOKS),$(PLATFORM_DIR))
 
-$(TOP_STAMPS)/cts: FORCE
-	@$(call content_stamp,$(TOP_CTS_HOOKS),)
+$(TOP_STAMPS)/cts: $(TOP_SLICE_CLOCK) FORCE
+	@$(call content_stamp,$(TOP_CTS_HOOKS) $(TOP_SLICE_CLOCK),)
 
 $(TOP_STAMPS)/route: FORCE
 	@$(call content_stamp,$(TOP_ROUTE_HOOKS),)
@@ -133,7 +140,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 	$(call top_clear,4 5 6)
 	$(call top_flow,cts,do-cts)
-	@grep "^slices\|^cfg_clk:\|^worst slack" $(TOP_BUILD)/flow_cts.log
+	@grep "^clk registers\|^slices\|^cfg_clk:\|^worst slack" $(TOP_BUILD)/flow_cts.log
 
 # global route, with repair on its parasitics
 # The congestion report and the slack decide whether detailed routing is worth
