@@ -40,11 +40,12 @@ export CLOCK_ROUTE_LEAD_CFG = 4.0 -8.1
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 
 # repair after the tree
-# The top's own view counts port budgets from the mean arrival of its own
-# registers, and flat timing from that of both levels, which the slices pull
-# 13 to 15 ps earlier at the fast corner. Hold repair keeps 20 ps in hand on
-# every path, which the routed clk inputs came to use up (-0.7 ps in flat
-# timing), so those inputs are repaired for INPUT_HOLD_LEAD more. A margin of
-# 30 ps on every path instead took 6,300 more hold buffers.
-export HOLD_SLACK_MARGIN = 20
-export INPUT_HOLD_LEAD = 15
+# Hold is repaired on trial routes, and must leave flat timing at FF with 5 ps
+# in hand. From the routes to sign-off's extraction, the worst hold path lost
+# 11.2 ps (a scan shift path, run hold_margin_01), and the slice views are up
+# to 1.7 ps optimistic against flat timing (own_checks_11), so the margin is
+# 5 + 11.2 + 1.7, rounded up. The clk inputs lost 3.3 ps at most, and flat
+# timing's reference for them arrives about 2 ps earlier at FF with the slices
+# balanced, and up to 3.5 ps apart by which register is picked (flat_hold_01),
+# so they need 14 ps and the margin covers them without a lead of their own.
+export HOLD_SLACK_MARGIN = 18

@@ -8,12 +8,6 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
-# clk inputs against the block's mean
-# Flat timing counts the clk port budgets from the mean arrival over the top's
-# and the slices' registers. At the fast corner the slices pull that mean
-# earlier than the mean over the top's own registers, which this session sees,
-# so the clk inputs are repaired for INPUT_HOLD_LEAD (ps) more hold.
-set_input_delay {*}$core -min -$::env(INPUT_HOLD_LEAD) [concat $detector_in $decoder_in $core_scan_in]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper
