@@ -12,7 +12,7 @@ CHECK_PNR = env -u FLOW_SCAN_FREE $(PNR_EXE) -no_init -threads $(THREADS) -exit
   flat-timing clock-tree
 
 own-checks: check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top flat-timing clock-tree \
-  budgets-top model-timing model-timing-top model-timing-bad check-sram-pads-bad check-spares check-spares-bad
+  check-slice-clock check-slice-clock-bad budgets-top model-timing model-timing-top model-timing-bad check-sram-pads-bad check-spares check-spares-bad
 
 # top floorplan
 TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/placed.def
@@ -324,3 +324,28 @@ check-spares-bad: $(SPARES_SLICE_DEF) $(SPARES_SLICE_CHAINS)
 	  else echo "$$file, status $$status, $$verdict: SPARES BAD CASE FAIL"; failed=1; fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# slice insertion delay under the top's balance
+# The routed top must have been balanced on the routed slice's own
+# measurement. The smallest step of the balance's delay cells is 6.4 ps at FF
+# (a BUFx2_ASAP7_75t_L at the chain's head), so a figure off by half of it
+# could have changed the chain. The bad case is the top's record with every
+# mean 17 ps late, the error of a slice measurement one build old in release
+# 1.2.
+SLICE_CLOCK_TOLERANCE = 3
+SLICE_CLOCK_ASSUMED ?= $(TOP_RESULTS)/clock_balance.txt
+SLICE_CLOCK_MEASURED ?= $(SLICE_BUILD)/clock_insertion.txt
+
+.PHONY: check-slice-clock check-slice-clock-bad
+check-slice-clock: $(SLICE_CLOCK_MEASURED)
+	$(PYTHON) scripts/check_slice_clock.py --assumed $(SLICE_CLOCK_ASSUMED) --measured $(SLICE_CLOCK_MEASURED) \
+	  --tolerance $(SLICE_CLOCK_TOLERANCE)
+
+check-slice-clock-bad: $(SLICE_CLOCK_MEASURED)
+	mkdir -p $(CHECKS_DIR)
+	awk '/^(slow|fast) / { $$3 += 17 } { print }' $(SLICE_CLOCK_ASSUMED) > $(CHECKS_DIR)/slice_clock_stale.txt
+	@$(PYTHON) scripts/check_slice_clock.py --assumed $(CHECKS_DIR)/slice_clock_stale.txt --measured $(SLICE_CLOCK_MEASURED) \
+	  --tolerance $(SLICE_CLOCK_TOLERANCE) > $(CHECKS_DIR)/slice_clock_stale.log 2>&1; status=$$?; \
+	tail -1 $(CHECKS_DIR)/slice_clock_stale.log; \
+	if [ $$status -eq 1 ] && tail -1 $(CHECKS_DIR)/slice_clock_stale.log | grep -q "^SLICE CLOCK FAIL: the top"; then \
+	  echo "SLICE CLOCK BAD CASE PASS"; else echo "SLICE CLOCK BAD CASE FAIL: the check passed a stale figure"; exit 1; fi
