@@ -129,11 +129,12 @@ CLOCK_BLOCK_LIMIT ?= 595
 CLOCK_SLICE_LIMIT ?= 350
 CLOCK_SKEW_LIMIT ?= 100
 CLOCK_FANOUT_LIMIT ?= 100
+CLOCK_BALANCE_LIMIT ?= 10
 clock_session = LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(1))" TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
   SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) TOP_SPEF=$(abspath $(call flat_top_spef,$(1))) \
   SLICE_SPEF=$(abspath $(call flat_slice_spef,$(1))) SDC=$(abspath constraints/rrc_top.func.sdc) \
   BLOCK_LIMIT=$(CLOCK_BLOCK_LIMIT) SLICE_LIMIT=$(CLOCK_SLICE_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-  FANOUT_LIMIT=$(CLOCK_FANOUT_LIMIT) CORNER_NAME=$(1) REPORT=$(abspath $(FLAT_DIR))/clock_$(1).rpt \
+  FANOUT_LIMIT=$(CLOCK_FANOUT_LIMIT) BALANCE_LIMIT=$(CLOCK_BALANCE_LIMIT) CORNER_NAME=$(1) REPORT=$(abspath $(FLAT_DIR))/clock_$(1).rpt \
   $(CHECK_PNR) scripts/clock_tree_report.tcl > $(FLAT_DIR)/clock_$(1).log 2>&1; status=$$?; \
   grep -hv "^clock net\|^netlists\|^parasitics" $(FLAT_DIR)/clock_$(1).rpt 2>/dev/null; \
   if [ $$status -ne 0 ]; then failed=1; grep -h "ERROR" $(FLAT_DIR)/clock_$(1).log | head -5; fi;

@@ -7,6 +7,7 @@ set block_limit $::env(BLOCK_LIMIT)
 set slice_limit $::env(SLICE_LIMIT)
 set skew_limit $::env(SKEW_LIMIT)
 set fanout_limit $::env(FANOUT_LIMIT)
+set balance_limit $::env(BALANCE_LIMIT)
 
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -130,6 +131,23 @@ foreach slice $slices {
     $slice [expr {$arrival - $source}] $slew [expr {$low - $arrival}] $inside $slice_limit]
   if {$inside > $slice_limit} {
     lappend failures [format "insertion inside %s %.1f ps over %s ps, at %s" $slice $inside $slice_limit $latest]
+  }
+}
+
+# each slice copy's registers against the top's own
+set own [lsearch -all -inline -regexp -index 1 $registers {^(?!u_slice\d/)}]
+if {![llength $own]} {
+  lappend failures "the top has no registers of its own on clk"
+} else {
+  set own_mean [lindex [spread $own] 2]
+  foreach slice $slices {
+    set chosen [lsearch -all -inline -regexp -index 1 $registers "^$slice/"]
+    if {![llength $chosen]} continue
+    set offset [expr {[lindex [spread $chosen] 2] - $own_mean}]
+    puts $file [format "%s registers' mean %+.1f ps from the top's own, limit %s ps" $slice $offset $balance_limit]
+    if {abs($offset) > $balance_limit} {
+      lappend failures [format "%s registers' mean %+.1f ps from the top's own, over %s ps" $slice $offset $balance_limit]
+    }
   }
 }
 
