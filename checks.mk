@@ -350,3 +350,38 @@ check-slice-clock-bad: $(SLICE_CLOCK_MEASURED)
 	tail -1 $(CHECKS_DIR)/slice_clock_stale.log; \
 	if [ $$status -eq 1 ] && tail -1 $(CHECKS_DIR)/slice_clock_stale.log | grep -q "^SLICE CLOCK FAIL: the top"; then \
 	  echo "SLICE CLOCK BAD CASE PASS"; else echo "SLICE CLOCK BAD CASE FAIL: the check passed a stale figure"; exit 1; fi
+
+# measurements behind the top's clock and hold settings
+# Neither is a check. clock-leads gives each tree's lead of the balance's
+# trial routes over the extraction of the routed top (CLOCK_ROUTE_LEAD_* in
+# flow/rrc_top/cts.mk), and hold-margin what every near-critical hold endpoint
+# at FF lost from the last repair's trial routes to that extraction
+# (HOLD_SLACK_MARGIN). Both read the extraction of the hand-off views.
+MEASURE_DIR = $(CHECKS_DIR)/measure
+MEASURE_SPEF = $(TOP_VIEWS_OUT)/rrc_top.spef
+measure_libs = $(call top_libs,$(top_corner_$(1)),RVT LVT) $(TOP_VIEWS)/rrc_slice_$(1).lib
+
+.PHONY: clock-leads hold-margin
+clock-leads: $(MEASURE_SPEF) $(TOP_SLICE_CLOCK)
+	mkdir -p $(MEASURE_DIR)
+	$(foreach corner,slow fast,DESIGN_ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(abspath $(MEASURE_SPEF)) \
+	  SDC=$(abspath $(TOP_SDC)) LIBS="$(call measure_libs,$(corner))" SLICE_CLOCK_FILE=$(abspath $(TOP_SLICE_CLOCK)) \
+	  CORNER_NAME=$(corner) OUT=$(MEASURE_DIR)/clock_means_$(corner).txt $(CHECK_PNR) scripts/clock_means.tcl \
+	  > $(MEASURE_DIR)/clock_means_$(corner).log 2>&1 || { tail -20 $(MEASURE_DIR)/clock_means_$(corner).log; exit 1; };)
+	$(PYTHON) scripts/clock_leads.py --cts-log $(TOP_BUILD)/flow_cts.log --settings flow/rrc_top/cts.mk \
+	  --means $(MEASURE_DIR)/clock_means_slow.txt $(MEASURE_DIR)/clock_means_fast.txt | tee $(MEASURE_DIR)/clock_leads.txt
+
+HOLD_MARGIN_ENDPOINTS = 20000
+HOLD_MARGIN_SLACK = 80
+hold_endpoints = DESIGN_ODB=$(TOP_RESULTS)/$(1) SDC=$(abspath $(TOP_SDC)) LIBS="$(call measure_libs,fast)" \
+  ENDPOINTS=$(HOLD_MARGIN_ENDPOINTS) SLACK_MAX=$(HOLD_MARGIN_SLACK) OUT=$(MEASURE_DIR)/hold_$(2).txt \
+  PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_LAYERS=$(abspath flow/rrc_top/route_layers.tcl) $(3) \
+  $(CHECK_PNR) scripts/hold_endpoints.tcl > $(MEASURE_DIR)/hold_$(2).log 2>&1 || { tail -20 $(MEASURE_DIR)/hold_$(2).log; exit 1; }
+
+hold-margin: $(MEASURE_SPEF)
+	mkdir -p $(MEASURE_DIR)
+	$(call hold_endpoints,5_1_grt.odb,routes,)
+	$(call hold_endpoints,6_final.odb,extracted,SPEF=$(abspath $(MEASURE_SPEF)))
+	$(PYTHON) scripts/hold_endpoints_compare.py --routes $(MEASURE_DIR)/hold_routes.txt \
+	  --extracted $(MEASURE_DIR)/hold_extracted.txt \
+	  --margin $(shell sed -n "s/^export HOLD_SLACK_MARGIN = //p" flow/rrc_top/cts.mk) | tee $(MEASURE_DIR)/hold_margin.txt
