@@ -1,6 +1,7 @@
 # clock insertion delay from the slice's clock pin, at one corner
-# Read from the view constraints, on the extraction that the views are timed
-# on, once for each input slew at the pin. The top interpolates at the slew
+# Read from the view constraints without their derates, as the top's balance
+# reads its own arrivals, on the extraction that the views are timed on, once
+# for each input slew at the pin. The top interpolates at the slew
 # that its own tree gives the pin, since the first stage of the slice's tree
 # follows it.
 foreach lib $::env(LIBS) {
@@ -10,6 +11,7 @@ read_db $::env(DESIGN_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+unset_timing_derate
 read_spef $::env(SPEF)
 
 # registers only
