@@ -48,6 +48,7 @@ FORCE:
 include $(wildcard tools/*.mk)
 -include flow/rrc_top/rrc_top.mk
 include checks.mk
+include hold.mk
 include ci.mk
 include release.mk
 

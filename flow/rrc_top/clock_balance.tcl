@@ -111,9 +111,7 @@ proc add_cell {master loads location} {
 # once at the head of a chain, driving another cell's input, for its delay at
 # both corners. The chain is the tail and the set of heads, at most
 # CLOCK_DELAY_MOST cells, whose summed delays bring the worse corner nearest
-# the target, fewest cells first. Once it is inserted and measured, each cell
-# is swapped for the other flavour of the same footprint where that brings
-# the worse corner nearer still.
+# the target, fewest cells first.
 proc step_delays {loads location measure} {
   set before [{*}$measure]
   set steps {}
@@ -127,6 +125,16 @@ proc step_delays {loads location measure} {
     reroute
   }
   return $steps
+}
+
+# another master for a cell in place, its nets routed again
+proc swap_measure {buffer name measure} {
+  global_route -start_incremental
+  $buffer swapMaster [[ord::get_db] findMaster $name]
+  reroute
+  if {[llength $measure]} {
+    return [{*}$measure]
+  }
 }
 
 proc balance {label loads location measure target} {
@@ -173,43 +181,77 @@ proc balance {label loads location measure target} {
     }
   }
 
-  # flavour swaps on the inserted chain
+  # measured changes on the inserted chain
+  # The summed delays miss the chain's own by a few ps. Each cell is tried as
+  # every other candidate and taken out, and each candidate is tried at the
+  # head, on measured arrivals, and the best change is kept until none helps.
   set now [{*}$measure]
-  foreach buffer $inserted {
-    foreach name [swap_candidates [[$buffer getMaster] getName]] {
+  for {set round 0} {$round < $::env(CLOCK_DELAY_ROUNDS)} {incr round} {
+    set best_gap [worst_gap $now $target]
+    set best_move {}
+    for {set index 0} {$index < [llength $inserted]} {incr index} {
+      set buffer [lindex $inserted $index]
       set kept [$buffer getMaster]
-      $buffer swapMaster [[ord::get_db] findMaster $name]
-      estimate_parasitics -global_routing
-      set tried [{*}$measure]
-      if {[worst_gap $tried $target] < [worst_gap $now $target] - 0.05} {
-        set now $tried
-      } else {
-        $buffer swapMaster $kept
-        estimate_parasitics -global_routing
+      foreach name $::env(CLOCK_DELAY_CELLS) {
+        if {$name eq [$kept getName]} continue
+        set tried [swap_measure $buffer $name $measure]
+        swap_measure $buffer [$kept getName] {}
+        if {[worst_gap $tried $target] < $best_gap - 0.05} {
+          set best_gap [worst_gap $tried $target]
+          set best_move [list swap $index $name]
+        }
       }
     }
+    if {[llength $inserted] > 1} {
+      set tail [lindex $inserted 0]
+      set tail_master [[$tail getMaster] getName]
+      global_route -start_incremental
+      take_out $tail
+      reroute
+      set tried [{*}$measure]
+      set inserted [lrange $inserted 1 end]
+      set tail [add_cell $tail_master $loads $location]
+      set inserted [linsert $inserted 0 $tail]
+      if {[worst_gap $tried $target] < $best_gap - 0.05} {
+        set best_gap [worst_gap $tried $target]
+        set best_move [list remove]
+      }
+    }
+    if {[llength $inserted] < $::env(CLOCK_DELAY_MOST)} {
+      set head [expr {[llength $inserted] ? [get_pins [[lindex $inserted end] getName]/A] : $loads}]
+      foreach name $::env(CLOCK_DELAY_CELLS) {
+        set buffer [add_cell $name $head $location]
+        set tried [{*}$measure]
+        global_route -start_incremental
+        take_out $buffer
+        reroute
+        if {[worst_gap $tried $target] < $best_gap - 0.05} {
+          set best_gap [worst_gap $tried $target]
+          set best_move [list add $name]
+        }
+      }
+    }
+    if {![llength $best_move]} break
+    switch [lindex $best_move 0] {
+      swap { swap_measure [lindex $inserted [lindex $best_move 1]] [lindex $best_move 2] {} }
+      remove {
+        global_route -start_incremental
+        take_out [lindex $inserted 0]
+        reroute
+        set inserted [lrange $inserted 1 end]
+      }
+      add {
+        set head [expr {[llength $inserted] ? [get_pins [[lindex $inserted end] getName]/A] : $loads}]
+        lappend inserted [add_cell [lindex $best_move 1] $head $location]
+      }
+    }
+    set now [{*}$measure]
   }
   set now [{*}$measure]
   puts [format "%s: registers at %.1f and %.1f ps (SS, FF), %d cells (%s), now %.1f and %.1f for %.1f and %.1f" \
     $label {*}$before [llength $inserted] [join [lmap buffer $inserted {[$buffer getMaster] getName}] {, }] \
     {*}$now {*}$target]
   return $inserted
-}
-
-# the same cell in the other flavours loaded, so the layout keeps its place
-proc swap_candidates {name} {
-  set names {}
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} {
-    return $names
-  }
-  foreach other {R L SL} {
-    if {$other eq $flavour} continue
-    set master [[ord::get_db] findMaster $stem$other]
-    if {$master ne "NULL" && [llength [get_lib_cells -quiet $stem$other]]} {
-      lappend names $stem$other
-    }
-  }
-  return $names
 }
 
 set target [register_mean clk registers]

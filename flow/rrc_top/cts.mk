@@ -20,11 +20,13 @@ export CLOCK_GATE_SPAN = 30
 # clock balance
 # The slice's insertion delay comes from the slice's own build (make
 # handoff-slice), and a new one redoes this stage. Delay cells are chosen from
-# these, up to CLOCK_DELAY_MOST on each branch.
+# these, up to CLOCK_DELAY_MOST on each branch, and the chain is then changed
+# a cell at a time for at most CLOCK_DELAY_ROUNDS rounds.
 export SLICE_CLOCK_FILE = $(SLICE_VIEWS)/rrc_slice_clock.txt
 export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L \
   HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L
 export CLOCK_DELAY_MOST = 8
+export CLOCK_DELAY_ROUNDS = 8
 
 # Leads of the trial routes over the extraction of the routed top, in ps at SS
 # and FF, from run clock_estimate_01: the mean register arrival of each tree on
@@ -41,11 +43,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 
 # repair after the tree
 # Hold is repaired on trial routes, and must leave flat timing at FF with 5 ps
-# in hand. From the routes to sign-off's extraction, the worst hold path lost
-# 11.2 ps (a scan shift path, run hold_margin_01), and the slice views are up
-# to 1.7 ps optimistic against flat timing (own_checks_11), so the margin is
-# 5 + 11.2 + 1.7, rounded up. The clk inputs lost 3.3 ps at most, and flat
-# timing's reference for them arrives about 2 ps earlier at FF with the slices
-# balanced, and up to 3.5 ps apart by which register is picked (flat_hold_01),
-# so they need 14 ps and the margin covers them without a lead of their own.
-export HOLD_SLACK_MARGIN = 18
+# in hand. Of the endpoints repaired to within 7 ps of the margin, the worst
+# lost 8.1 ps from the last repair's routes to sign-off's extraction (a scan
+# shift path, make hold-margin, run hold_margin_01), so the margin is 5 + 8.1,
+# rounded up. No slice port path lies that near it. The clk inputs lost 2.9 ps
+# at most there, and flat timing's reference for them arrives about 2 ps
+# earlier at FF than the top's own, and up to 3.5 ps apart by which register is
+# picked (run record flat_hold_01), so they need 13.4 ps and take no lead of
+# their own.
+export HOLD_SLACK_MARGIN = 14
