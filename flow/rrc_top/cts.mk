@@ -29,10 +29,10 @@ export CLOCK_DELAY_MOST = 8
 export CLOCK_DELAY_ROUNDS = 8
 
 # Leads of the trial routes over the extraction of the routed top, in ps at SS
-# and FF, from run clock_estimate_01: the mean register arrival of each tree on
-# the trial routes less that on sign-off's parasitics. The routes overestimate
-# the capacitance of the wide-spaced clock wires, most in the top's own
-# register tree.
+# and FF, from run clock_estimate_01 (make clock-leads): the mean register
+# arrival of each tree on the trial routes less that on the extraction. The
+# routes run about 15% longer than the detailed routes and give the clock nets
+# as much more capacitance, which tells most in the top's own register tree.
 export CLOCK_ROUTE_LEAD_REGISTERS = 34.0 12.1
 export CLOCK_ROUTE_LEAD_SLICES = 3.8 -3.9
 export CLOCK_ROUTE_LEAD_CFG = 4.0 -8.1
@@ -44,11 +44,19 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 # repair after the tree
 # Hold is repaired on trial routes, and must leave flat timing at FF with 5 ps
 # in hand. Of the endpoints repaired to within 7 ps of the margin, the worst
-# lost 8.1 ps from the last repair's routes to sign-off's extraction (a scan
-# shift path, make hold-margin, run hold_margin_01), so the margin is 5 + 8.1,
-# rounded up. No slice port path lies that near it. The clk inputs lost 2.9 ps
-# at most there, and flat timing's reference for them arrives about 2 ps
-# earlier at FF than the top's own, and up to 3.5 ps apart by which register is
-# picked (run record flat_hold_01), so they need 13.4 ps and take no lead of
-# their own.
+# lost 8.1 and 6.8 ps from the last repair's routes to sign-off's extraction in
+# two readings (scan shift paths, make hold-margin, runs hold_margin_01 and
+# _02), so the margin is 5 + 8.1, rounded up. No slice port path lies that
+# near it. The clk inputs lost 2.9 ps at most there, and need no lead of their
+# own: with the slices balanced, flat timing's reference for them moves only a
+# few ps from the top's own (flat hold +11.3 ps at FF, own_checks_13).
 export HOLD_SLACK_MARGIN = 14
+
+# The slice's output budgets are read from its constraints, and the top must
+# meet each with the budget record's 10 ps to spare (Slice port budgets). Paths
+# from slice outputs lost at most 2.4 ps from the routes to the extraction
+# (hold_margin_01), and the slice views are up to 2.3 ps optimistic against
+# flat timing (own_checks_13), which SLICE_BUDGET_LOSS covers.
+export SLICE_SDC = $(PROJECT_DIR)/constraints/rrc_slice.func.sdc
+export SLICE_BUDGET_RULE = 10
+export SLICE_BUDGET_LOSS = 5
