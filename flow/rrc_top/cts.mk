@@ -29,13 +29,14 @@ export CLOCK_DELAY_MOST = 8
 export CLOCK_DELAY_ROUNDS = 8
 
 # Leads of the trial routes over the extraction of the routed top, in ps at SS
-# and FF, from run clock_estimate_01 (make clock-leads): the mean register
-# arrival of each tree on the trial routes less that on the extraction. The
-# routes run about 15% longer than the detailed routes and give the clock nets
-# as much more capacitance, which tells most in the top's own register tree.
-export CLOCK_ROUTE_LEAD_REGISTERS = 34.0 12.1
-export CLOCK_ROUTE_LEAD_SLICES = 3.8 -3.9
-export CLOCK_ROUTE_LEAD_CFG = 4.0 -8.1
+# and FF: the mean register arrival of each tree on the trial routes less that
+# on the extraction (make clock-leads). Each is the mean of runs
+# clock_estimate_02 and _03, which read within 2.5 ps of each other. The routes
+# run about 15% longer than the detailed routes and give the clock nets as much
+# more capacitance, which tells most in the top's own register tree.
+export CLOCK_ROUTE_LEAD_REGISTERS = 36.3 13.1
+export CLOCK_ROUTE_LEAD_SLICES = 8.8 -0.6
+export CLOCK_ROUTE_LEAD_CFG = 3.5 -7.3
 
 # Clock wires are estimated on M5, which has 19 ohm/um against the platform's
 # 51 for clock wires.
