@@ -323,7 +323,7 @@ Clocks
      - 1,778 ps
      - AXI4-Lite slave and register file
 
-cfg_clk is clk divided by two outside the block, with each rising edge of cfg_clk on a rising edge of clk. The two are related clocks and are timed together. A path from cfg_clk to clk is captured at the clk edge 889 ps after its launch, and a path from clk to cfg_clk is launched at most 889 ps before the cfg_clk edge that captures it. The rising edges of both clocks must reach the block pins within 30 ps of each other, in either order (Interface, section 'Clocking'). The constraints add these 30 ps to the uncertainty between the two clocks, which gives 57 ps for setup and 38 ps for hold on the crossing paths. The cfg_clk tree is balanced to the mean arrival of clk at the core registers, so that the crossing paths see no more than the skew limit.
+cfg_clk is clk divided by two outside the block, with each rising edge of cfg_clk on a rising edge of clk. The two are related clocks and are timed together. A path from cfg_clk to clk is captured at the clk edge 889 ps after its launch, and a path from clk to cfg_clk is launched at most 889 ps before the cfg_clk edge that captures it. The rising edges of both clocks must reach the block pins within 30 ps of each other, in either order (Interface, section 'Clocking'). The constraints add these 30 ps to the uncertainty between the two clocks, which gives 57 ps for setup and 38 ps for hold on the crossing paths. The cfg_clk tree is balanced to the mean arrival of clk at the top's own registers (section 'Clock balance').
 
 A command crosses to the core as a request toggle in the register file and returns as an acknowledge toggle in the core. An accepted COMMAND write flips the request and latches the command fields, INIT_WEIGHT and the UPDATE fields into a command register that changes only with the next accepted command. The core copies the request at each clk edge, and a command is pending while this copy differs from the acknowledge. The sequencer starts a pending command from its idle state and takes the command register at the same edge. That register is stable by then, because no command can be accepted while busy reads 1. The core flips the acknowledge once the pass has completed and its status (slot valid bits, weights, counts, prior_valid and combine_open) has been updated. STATUS.busy reads 1 while the request and the acknowledge differ. These paths have no synchronizer, because the clocks are related.
 
@@ -610,7 +610,18 @@ The top's M7 straps are placed at a pitch that lands on the slices' M6 supply pi
 Clock structure
 ---------------
 
-clk enters on the east edge beside the channel between the right slices, runs along it to the die centre, and branches there to the four slice clock pins at the middle of each spine-facing edge. Insertion delay is at most 350 ps inside a slice and 595 ps from the block pin, which leaves 595 - 350 = 245 ps for the top. The top's share is planned at 225 ps, because a slice receives a slower clock edge in context than in its own run, and the remaining 20 ps covers that. The slice constraints set the clock input transition to the slowest that the top delivers at a slice pin. The top's registers are balanced to the mean arrival at the slices' registers, so that skew across the hierarchy stays within 100 ps. The macro clock pins hang on the register tree, not on a separate macro tree.
+clk enters on the east edge beside the channel between the right slices, runs along it to the die centre, and branches there to the four slice clock pins at the middle of each spine-facing edge. Insertion delay is at most 350 ps inside a slice and 595 ps from the block pin, which leaves 595 - 350 = 245 ps for the top. The top's share is planned at 225 ps, because a slice receives a slower clock edge in context than in its own run, and the remaining 20 ps covers that. The slice constraints set the clock input transition to the slowest that the top delivers at a slice pin. The macro clock pins hang on the register tree, not on a separate macro tree. Both levels build their trees from LVT buffers, so that their arrivals scale alike from SS to FF (a slice tree of RVT buffers came 18 ps early at FF once balanced at SS).
+
+Clock balance
+~~~~~~~~~~~~~
+
+The mean clock arrival at the registers of each slice copy must lie within 10 ps of the mean arrival at the top's own clk registers, at SS and at FF. The top's tree builder makes the tree of its own registers under the register tap of the trunk, and the slice branch and the cfg_clk tree are then delayed to meet it, after the tree is built and before timing is repaired.
+
+The slice's own build measures its insertion delay, the mean, earliest and latest register arrival after its clock pin, at SS and FF for pin slews of 20 and 40 ps (make handoff-slice, clock_insertion.txt). The top reads that file and takes the slice's insertion at the slew that its own tree gives each slice pin, so that no figure of the slice is set by hand. A new measurement redoes the top's clock stage, and make signoff fails when the routed top was balanced on a figure more than 3 ps from the routed slice's.
+
+The delay cells are chosen from measured delays. Each candidate cell (BUFx2 and HB1 in RVT and LVT, HB2 and HB3 in LVT, HB4 in both) is inserted once in front of the branch's loads and once at the head of a chain, and its delay at both corners is read. The chain is the set of at most eight cells whose delays bring the worse of the two corners nearest the target, fewest cells first. Once inserted, the chain is corrected on measured arrivals a cell at a time: each cell is tried as every other candidate and taken out, and each candidate is tried at the head, until no change brings the worse corner nearer. The cells' delays scale from SS to FF by 0.45 to 0.55, less than the top's register tree at about 0.63, so a branch that needs much delay cannot meet both corners. The slice branch needs about 40 ps and lands within about 6 ps at both. The cfg_clk tree needs about 290 ps and lands about 24 ps late at SS and 14 ps early at FF, which its crossing paths' 38 ps of hold uncertainty cover.
+
+Arrivals are read without derates on the wires of a trial global route, the slow corner as the late arrival and the fast corner as the early one. Those routes give the clock nets about a fifth more capacitance than the extraction (37.6 against 31.3 fF on the first net under the register tap in release 1.2), and put the top's register tree 34 ps late at SS and 12 ps late at FF against sign-off's extraction of the routed top. Each tree's mean is therefore taken less a lead of its own at each corner (CLOCK_ROUTE_LEAD_REGISTERS, _SLICES and _CFG). The leads are measured on a routed top by make clock-leads, and the settings name the run that gave them.
 
 Budgets
 -------
