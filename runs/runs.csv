@@ -155,3 +155,4 @@ slice_drc_seed_13,rrc_slice,3051fcd,"sign-off drc with seed 3 on release 1.2 (pa
 slice_drc_seed_14,rrc_slice,3051fcd,"sign-off drc with seed 4 on release 1.2 (pass; 40 of 198 windows, 10 new; 81 distinct windows in seeds 1 to 4)",,,,,0,,,release_1_2.rst
 ci_03,both,3051fcd,.ci/run on a clean clone of commit 4c0ff86 with CI=true and an empty HOME: fail after 301 s (the survivors' source copy lacked flow/spares.mk),,,,,,,,release_1_2.rst
 ci_04,both,3051fcd,.ci/run on a clean clone of commit 81cdeb0 with CI=true and an empty HOME: pass (5.1 min on an idle machine),,,,,,,,release_1_2.rst
+make_signoff_14,both,3051fcd,"make signoff THREADS=8 on commit a7912fa (build of f7141d6) from an empty build folder: both levels SIGNOFF PASS; flat setup +24.8 ps SS, flat hold +11.3 ps FF; make model-timing-top failed (det_llr_ hold +7.4 ps at SS, +6.0 ps at TT, limit 5 ps), later checks not run",,,11.3,,,4424,,view_timing_02.rst
