@@ -194,9 +194,17 @@ model-timing: $(MODEL_INPUTS)
 # The reset inputs are listed and not judged. Their only check is a bound to the
 # first synchronizer stage that ignores the clock latency, and a view can give
 # their path only against its clock pin, which reads 160 to 320 ps optimistic.
+# The det_llr_ input hold is a listed miss, judged against 10 ps: the view gives
+# each input pin its whole net as one lumped load, and the port buffers of that
+# group stand 46 to 144 um from their pins, so the driver outside reads slower
+# into the view than into the resistive wire flat (7.4 ps at SS in
+# make_signoff_14, run record view_timing_02). Placing those buffers at their
+# pins cured the view but took 500 more hold cells and lost setup on
+# det_prior_ready, so it was not kept (same record). The integration notes ask
+# for 14 ps of hold margin on these inputs through the view.
 MODEL_TOP_DIR = $(CHECKS_DIR)/model_top
 MODEL_TOP_VIEWS ?= $(TOP_BUILD)
-MODEL_TOP_LISTED = rst_n:input:setup cfg_rst_n:input:setup
+MODEL_TOP_LISTED = rst_n:input:setup cfg_rst_n:input:setup det_llr_:input:hold:10
 top_view_session = VIEW=$(1) MODE=$(2) CORNER_NAME=$(3) LEFS="$(FLAT_LEFS)" \
   LIBS="$(call flat_libs,$(3))$(if $(filter block,$(1)), $(abspath $(5))/rrc_top_$(3).lib)" \
   SDC=$(if $(filter flat,$(1)),$(abspath constraints/rrc_top.$(2).sdc) WRITE_SDC=$(abspath $(4))/flat_$(2)_$(3).sdc,$(abspath $(4))/flat_$(2)_$(3).sdc) \
@@ -361,7 +369,7 @@ MEASURE_DIR = $(CHECKS_DIR)/measure
 MEASURE_SPEF = $(TOP_VIEWS_OUT)/rrc_top.spef
 measure_libs = $(call top_libs,$(top_corner_$(1)),RVT LVT) $(TOP_VIEWS)/rrc_slice_$(1).lib
 
-.PHONY: clock-leads hold-margin
+.PHONY: clock-leads hold-margin setup-margin
 clock-leads: $(MEASURE_SPEF) $(TOP_SLICE_CLOCK)
 	mkdir -p $(MEASURE_DIR)
 	$(foreach corner,slow fast,DESIGN_ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(abspath $(MEASURE_SPEF)) \
@@ -373,7 +381,7 @@ clock-leads: $(MEASURE_SPEF) $(TOP_SLICE_CLOCK)
 
 HOLD_MARGIN_ENDPOINTS = 20000
 HOLD_MARGIN_SLACK = 80
-hold_endpoints = DESIGN_ODB=$(TOP_RESULTS)/$(1) SDC=$(abspath $(TOP_SDC)) LIBS="$(call measure_libs,fast)" \
+hold_endpoints = DESIGN_ODB=$(TOP_RESULTS)/$(1) SDC=$(abspath $(TOP_SDC)) LIBS="$(call measure_libs,$(or $(4),fast))" \
   ENDPOINTS=$(HOLD_MARGIN_ENDPOINTS) SLACK_MAX=$(HOLD_MARGIN_SLACK) OUT=$(MEASURE_DIR)/hold_$(2).txt \
   PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_LAYERS=$(abspath flow/rrc_top/route_layers.tcl) $(3) \
   $(CHECK_PNR) scripts/hold_endpoints.tcl > $(MEASURE_DIR)/hold_$(2).log 2>&1 || { tail -20 $(MEASURE_DIR)/hold_$(2).log; exit 1; }
@@ -385,3 +393,14 @@ hold-margin: $(MEASURE_SPEF)
 	$(PYTHON) scripts/hold_endpoints_compare.py --routes $(MEASURE_DIR)/hold_routes.txt \
 	  --extracted $(MEASURE_DIR)/hold_extracted.txt \
 	  --margin $(shell sed -n "s/^export HOLD_SLACK_MARGIN = //p" flow/rrc_top/cts.mk) | tee $(MEASURE_DIR)/hold_margin.txt
+
+# setup-margin: the same for setup at SS, with the setup margin of the repair
+# (SETUP_SLACK_MARGIN)
+SETUP_MARGIN_SLACK = 60
+setup-margin: $(MEASURE_SPEF)
+	mkdir -p $(MEASURE_DIR)
+	$(call hold_endpoints,5_1_grt.odb,setup_routes,PATH_DELAY=max SLACK_MAX=$(SETUP_MARGIN_SLACK),slow)
+	$(call hold_endpoints,6_final.odb,setup_extracted,PATH_DELAY=max SLACK_MAX=$(SETUP_MARGIN_SLACK) SPEF=$(abspath $(MEASURE_SPEF)),slow)
+	$(PYTHON) scripts/hold_endpoints_compare.py --check "setup at SS" --routes $(MEASURE_DIR)/hold_setup_routes.txt \
+	  --extracted $(MEASURE_DIR)/hold_setup_extracted.txt \
+	  --margin $(or $(shell sed -n "s/^export SETUP_SLACK_MARGIN = //p" flow/rrc_top/cts.mk),0) | tee $(MEASURE_DIR)/setup_margin.txt

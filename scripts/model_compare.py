@@ -114,8 +114,10 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--tolerance", type=float, required=True,
                         help="largest optimism of the timing view that passes, in ps")
-    parser.add_argument("--listed", nargs="*", default=[], metavar="GROUP:DIRECTION:CHECK",
-                        help="group checks that are reported but not judged, each with its reason in the make file")
+    parser.add_argument("--listed", nargs="*", default=[], metavar="GROUP:DIRECTION:CHECK[:BOUND]",
+                        help="group checks that are reported apart, each with its reason in the make file: "
+                             "without a bound not judged, with one judged against that bound in ps and "
+                             "reported as a listed miss wherever they exceed the tolerance")
     parser.add_argument("--out", required=True, help="table to write")
     parser.add_argument("--worst-pins", type=int, default=10)
     arguments = parser.parse_args()
@@ -123,8 +125,17 @@ def main():
     view = level["view"]
 
     listed = set()
+    bounds = {}
     for item in arguments.listed:
         parts = tuple(item.split(":"))
+        if len(parts) == 4:
+            try:
+                bound = float(parts[3])
+            except ValueError:
+                print(f"MODEL TIMING FAIL: {item} has no bound in ps")
+                return 1
+            parts = parts[:3]
+            bounds[parts] = bound
         if len(parts) != 3 or parts[:2] not in level["groups"] or parts[2] not in CHECKS:
             print(f"MODEL TIMING FAIL: {item} names no group check of the {arguments.level}")
             return 1
@@ -194,20 +205,34 @@ def main():
         text.append(f"{mode} {corner} {check:<5} {pin:<26} {difference:6.1f}  ({model_slack:.1f}, {flat_slack:.1f})")
 
     failures = []
+    misses = []
     text.append("")
     for (group, direction, copy, mode, corner, check), value in differences.items():
         if value is None:
             continue
         figure = f"{group} {direction} {copy} {mode} {corner} {check}: {value:+.1f} ps"
-        if (group, direction, check) in listed:
+        key = (group, direction, check)
+        if key in bounds:
+            if value > bounds[key]:
+                failures.append(f"{figure}, over its listed bound of {bounds[key]:.1f} ps")
+            elif value > arguments.tolerance:
+                misses.append(f"{figure} (listed bound {bounds[key]:.1f} ps)")
+        elif key in listed:
             text.append(f"listed, not judged: {figure}")
         elif value > arguments.tolerance:
             failures.append(figure)
+    for line in misses:
+        text.append(f"LISTED MISS: view optimistic by more than {arguments.tolerance:.1f} ps: {line}")
     for line in one_sided:
         text.append(f"FAIL: timed in one view only: {line}")
     for line in failures:
         text.append(f"FAIL: view optimistic by more than {arguments.tolerance:.1f} ps: {line}")
-    verdict = "MODEL TIMING FAIL" if failures or one_sided else "MODEL TIMING PASS"
+    if failures or one_sided:
+        verdict = "MODEL TIMING FAIL"
+    elif misses:
+        verdict = f"MODEL TIMING PASS, with {len(misses)} listed misses over the {arguments.tolerance:.1f} ps limit"
+    else:
+        verdict = "MODEL TIMING PASS"
     text.append(verdict)
     with open(arguments.out, "w") as stream:
         stream.write("\n".join(text) + "\n")
