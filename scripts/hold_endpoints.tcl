@@ -1,4 +1,5 @@
-# hold slack of every endpoint near failing, at one corner
+# hold (or, with PATH_DELAY=max, setup) slack of every endpoint near failing,
+# at one corner
 # The top is timed as its own sign-off times it, with the slices as macros of
 # their timing views, on the trial global route that the flow repairs on
 # (ESTIMATE=global_route) or on extracted parasitics (SPEF).
@@ -18,7 +19,8 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -global_routing
 }
 
-set paths [find_timing_paths -path_delay min -group_path_count $::env(ENDPOINTS) -endpoint_path_count 1 \
+set path_delay [expr {[info exists ::env(PATH_DELAY)] ? $::env(PATH_DELAY) : "min"}]
+set paths [find_timing_paths -path_delay $path_delay -group_path_count $::env(ENDPOINTS) -endpoint_path_count 1 \
   -slack_max $::env(SLACK_MAX)]
 set out [open $::env(OUT) w]
 foreach path $paths {

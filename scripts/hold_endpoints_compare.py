@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold slack lost per endpoint between the trial routes of the last repair and the extraction, by path class."""
+"""Hold (or setup) slack lost per endpoint between the trial routes of the last repair and the extraction, by path class."""
 import argparse
 import re
 import statistics
@@ -8,7 +8,8 @@ import sys
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument('--routes', required=True)
 parser.add_argument('--extracted', required=True)
-parser.add_argument('--margin', type=float, required=True, help='the hold margin of the repair, ps')
+parser.add_argument('--margin', type=float, required=True, help='the margin of the repair, ps')
+parser.add_argument('--check', default='hold at FF', help='the check and corner, for the heading')
 parser.add_argument('--near', type=float, default=7.0, help='ps above the margin that count as repaired to it')
 args = parser.parse_args()
 
@@ -18,10 +19,10 @@ def read(path):
     for line in open(path):
         fields = line.split()
         if len(fields) != 3:
-            sys.exit(f'HOLD MARGIN FAIL: unreadable line in {path}: {line.strip()}')
+            sys.exit(f'MARGIN FAIL: unreadable line in {path}: {line.strip()}')
         table[fields[0]] = (fields[1], float(fields[2]))
     if not table:
-        sys.exit(f'HOLD MARGIN FAIL: {path} holds no endpoint')
+        sys.exit(f'MARGIN FAIL: {path} holds no endpoint')
     return table
 
 
@@ -51,7 +52,7 @@ for endpoint, (startpoint, slack) in routes.items():
         (extracted[endpoint][1] - slack, slack, extracted[endpoint][1], endpoint))
 
 limit = args.margin + args.near
-print(f'hold at FF, routes of the last repair against the extraction, margin {args.margin:g} ps')
+print(f'{args.check}, routes of the last repair against the extraction, margin {args.margin:g} ps')
 print(f'{"class":32s} {"endpoints":>9s} {"near":>5s} {"worst loss near":>15s} {"worst loss":>10s} '
       f'{"mean":>6s} {"worst extracted":>15s}')
 worst_near = None
