@@ -156,3 +156,10 @@ slice_drc_seed_14,rrc_slice,3051fcd,"sign-off drc with seed 4 on release 1.2 (pa
 ci_03,both,3051fcd,.ci/run on a clean clone of commit 4c0ff86 with CI=true and an empty HOME: fail after 301 s (the survivors' source copy lacked flow/spares.mk),,,,,,,,release_1_2.rst
 ci_04,both,3051fcd,.ci/run on a clean clone of commit 81cdeb0 with CI=true and an empty HOME: pass (5.1 min on an idle machine),,,,,,,,release_1_2.rst
 make_signoff_14,both,3051fcd,"make signoff THREADS=8 on commit a7912fa (build of f7141d6) from an empty build folder: both levels SIGNOFF PASS; flat setup +24.8 ps SS, flat hold +11.3 ps FF; make model-timing-top failed (det_llr_ hold +7.4 ps at SS, +6.0 ps at TT, limit 5 ps), later checks not run",,,11.3,,,4424,,view_timing_02.rst
+make_signoff_15,both,3051fcd,"make signoff THREADS=8 on commit 1c70441 in the project's folder: stopped with the session, no result",,,,,,,,view_timing_02.rst
+make_signoff_16,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit 1c70441 (input port cells beside their pins) from an empty build folder: rrc_slice SIGNOFF PASS; rrc_top SIGNOFF FAIL on setup (det_prior_ready to the prior skid clock gates) and record; 3,160 HB cells; own checks not run",-9.4,-19.3,10.3,,0,4458.6,,view_timing_02.rst
+setup_margin_01,rrc_top,3051fcd,"make setup-margin on the build of make_signoff_16: det_prior_ready paths lose up to 17.8 ps from the trial routes to the extraction, every other class gains",,,,,,,,view_timing_02.rst
+top_try_01,rrc_top,3051fcd,"top of make_signoff_16 built again with SETUP_SLACK_MARGIN = 18 (trial, not committed): 3,187 HB cells",,,,,,,,view_timing_02.rst
+slack_02,rrc_top,3051fcd,"signoff run --only slack on top_try_01: pass",31.1,,5.0,,,,,view_timing_02.rst
+setup_margin_02,rrc_top,3051fcd,"make setup-margin on top_try_01: no class loses near the 18 ps margin",,,,,,,,view_timing_02.rst
+hold_classes_t01,rrc_top,3051fcd,"make hold-classes on top_try_01: top register paths 276, pri_ outputs 369, scan shift 601, decoder inputs 935 HB cells",,,,,,,,view_timing_02.rst

@@ -24,7 +24,40 @@ Change
 
 flow/rrc_top/port_cells.tcl, after global placement, puts each input port's single buffer or inverter on the core's edge beside its pin for the detailed placer to legalize, and keeps the pin's net from the repairs. Tried alone on the global placement of this build, it moved 483 cells, and every input pin's cell then lay within 2.6 um of its pin.
 
+Build with the port cells
+-------------------------
+
+Run make_signoff_15, started on the change in the project's own folder, was stopped with the session that started it and gave no result. Run make_signoff_16 took a clean clone of commit 1c70441 with an empty build folder through ``make signoff THREADS=8`` on 2026-12-22 (27 minutes, the slice's flow stages replayed by the place-and-route tool). The hook moved 483 cells, the farthest by 185.6 um. The slice passed sign-off again (29 passed). The top did not:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.00937 ns (at least 0), det_prior_ready to u_spine.g_prior_skid[9].u_gate.u_icg_copy6/ENA; 3 of 17230 endpoints miss, by 0.01931 ns in all
+   FAIL  record       17 of 18 items passed
+   SIGNOFF FAIL rrc_top (not signed off): 28 passed; failed: slack, record
+
+The own checks did not run, since make stops at the top's sign-off. Every other check of the top passed, drc, lvs and the power figures among them (cell area 4,458.6 um2, 265.22 mW, wire length 364,590 um, hold +10.3 ps).
+
+The failing paths run from det_prior_ready, on the north edge, through two AO21 gates and two BUFx3 repeaters to the clock gates of the prior skid entries across the spine. The new make setup-margin (run setup_margin_01) timed every setup endpoint within 60 ps at SS on the trial routes of the last repair and on the extraction of the routed top. Every class gained on the extraction, as the routes run about 15% long (run record clock_balance_01), except the det_prior_ready paths, which lost up to 17.8 ps:
+
+.. code-block:: text
+
+   setup at SS, routes of the last repair against the extraction, margin 0 ps
+   class                            endpoints  near worst loss near worst loss   mean worst extracted
+   input dec_llr_ready                     92    40            +9.7       -1.3  +21.0           +14.5
+   input det_prior_ready                   30     2           -17.8      -17.8   +3.5           -11.7
+   worst loss within 7 ps of the margin: -17.8 ps at u_spine.g_prior_skid[9].u_gate.u_icg_copy6/ENA (+6.1 on the routes, -11.7 extracted)
+
+The two repeaters' nets came out 15 to 30% longer than routed (24.0 against 27.5 fF and 20.3 against 26.3 fF), where the other nets of the spine came out shorter. As a trial that was not committed, the top was built again with a setup margin of 18 ps in its repairs (top_try_01). Sign-off's slack check then passed with +31.1 ps of setup and +5.0 ps of hold (slack_02, ``signoff run --only slack``), and make setup-margin found no class losing (setup_margin_02).
+
+Both builds held far more hold cells than make_signoff_14: 3,160 HB cells outside the spare clusters in make_signoff_16 and 3,187 in top_try_01, against 2,667. make hold-classes on top_try_01 (hold_classes_t01) put the growth in the top's register paths (276 cells against 116, the worst path -17.9 ps before repair on the trial routes, against +8.8), the ``pri_`` slice outputs (369 against 250), the scan shift paths (601 against 502) and the decoder inputs (935 against 841). None of these classes touches the moved cells. The new placement gave a different clock tree, on whose trial routes u_weight_update.count_total arrived 89 ps after count_pair at FF, but only 54 ps after it on the extraction, where the repaired path then held +75.2 ps. The trial routes' error on the top's tree (run record clock_balance_01) therefore decides the hold cells more than the cells' placement does, and a build's placement moves the count by hundreds.
+
+Decision
+--------
+
+The port cells cure the view but cost setup and, in the one draw that was built, about 500 hold cells. Release 1.3 is built without them (commit 6dadf23), on the flow of f7141d6, whose top signed off and passed every own check up to the views. The det_llr_ input hold of the top's views is listed in make model-timing-top as a miss over the 5 ps limit, judged against a bound of 10 ps, with this record as its reason. The integration notes keep asking chip integration for 14 ps of hold margin on those inputs when it times them through the view, or to time flat.
+
 Not done
 --------
 
-The top has not yet been built with the change, so neither the views' comparison nor its effect on hold cells, setup and the clock balance has been measured. make_signoff_15 was started on it and had not ended when this record was written.
+A port cell placement that keeps the pin nets short without a new draw of the tree was not found. Moving only the det_llr_ cells, or moving them without keeping the pin nets from the repairs, was not tried. The setup margin of top_try_01 was not kept, because it changes the draw as well. The loss of the det_prior_ready paths is a property of the spine's crowding, and another placement can bring it back: make setup-margin measures it.
