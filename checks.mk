@@ -194,17 +194,15 @@ model-timing: $(MODEL_INPUTS)
 # The reset inputs are listed and not judged. Their only check is a bound to the
 # first synchronizer stage that ignores the clock latency, and a view can give
 # their path only against its clock pin, which reads 160 to 320 ps optimistic.
-# The det_llr_ input hold is a listed miss, judged against 10 ps: the view gives
-# each input pin its whole net as one lumped load, and the port buffers of that
-# group stand 46 to 144 um from their pins, so the driver outside reads slower
-# into the view than into the resistive wire flat (7.4 ps at SS in
-# make_signoff_14, run record view_timing_02). Placing those buffers at their
-# pins cured the view but took 500 more hold cells and lost setup on
-# det_prior_ready, so it was not kept (same record). The integration notes ask
-# for 14 ps of hold margin on these inputs through the view.
+# A group check may also be listed with a bound of its own (GROUP:DIRECTION:
+# CHECK:BOUND), and is then judged against that bound and reported as a listed
+# miss over the tolerance. None is listed so now: the det_llr_ input hold, 7.4 ps
+# optimistic at SS in make_signoff_14, was cured at its cause by placing that
+# group's port cells at their pins (flow/rrc_top/port_cells.tcl, run record
+# view_timing_02).
 MODEL_TOP_DIR = $(CHECKS_DIR)/model_top
 MODEL_TOP_VIEWS ?= $(TOP_BUILD)
-MODEL_TOP_LISTED = rst_n:input:setup cfg_rst_n:input:setup det_llr_:input:hold:10
+MODEL_TOP_LISTED = rst_n:input:setup cfg_rst_n:input:setup
 top_view_session = VIEW=$(1) MODE=$(2) CORNER_NAME=$(3) LEFS="$(FLAT_LEFS)" \
   LIBS="$(call flat_libs,$(3))$(if $(filter block,$(1)), $(abspath $(5))/rrc_top_$(3).lib)" \
   SDC=$(if $(filter flat,$(1)),$(abspath constraints/rrc_top.$(2).sdc) WRITE_SDC=$(abspath $(4))/flat_$(2)_$(3).sdc,$(abspath $(4))/flat_$(2)_$(3).sdc) \

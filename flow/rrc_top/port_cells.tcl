@@ -1,0 +1,46 @@
+# det_llr_ port cells beside their pins
+# The flow buffers each input port before global placement, and the placer may
+# put that buffer anywhere on the line from the pin to its loads, since the
+# wire is as long either way. The det_llr_ buffers came 46 to 144 um from their
+# pins, where every other group's came within about 4 um, but for scan_in. A
+# timing view gives each input pin its whole net as one lumped load, and the
+# driver outside is slower into it than into the resistive wire, so the view
+# read the det_llr_ hold 7.4 ps longer than flat timing at SS (run record
+# view_timing_02). Here each det_llr_ port whose only load is a buffer or an
+# inverter gets that cell on the core's edge next to its pin, where the
+# detailed placer legalizes it. The first version moved the cells of every
+# input port and kept the pin nets from the repairs; that build lost setup on
+# det_prior_ready and held 500 more hold cells (same record), so this one moves
+# the det_llr_ group alone and leaves the repairs free.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+set far 0.0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} { continue }
+  if {![string match det_llr_* [$bterm getName]]} { continue }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} { continue }
+  set inst [[lindex $iterms 0] getInst]
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|HB|INV)} [$master getName]]} { continue }
+  set pin [$bterm getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  set x [expr {min(max($px - $w / 2, [$core xMin]), [$core xMax] - $w)}]
+  set y [expr {min(max($py - $h / 2, [$core yMin]), [$core yMax] - $h)}]
+  set box [$inst getBBox]
+  set d [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / 1000.0}]
+  set far [expr {max($far, $d)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts [format "port cells: %d input port cells moved beside their pins, the farthest by %.1f um" $moved $far]
+if {$moved == 0} {
+  error "port cells: no input port cell found"
+}
