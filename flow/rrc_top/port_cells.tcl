@@ -8,10 +8,10 @@
 # read the det_llr_ hold 7.4 ps longer than flat timing at SS (run record
 # view_timing_02). Here each det_llr_ port whose only load is a buffer or an
 # inverter gets that cell on the core's edge next to its pin, where the
-# detailed placer legalizes it. The first version moved the cells of every
-# input port and kept the pin nets from the repairs; that build lost setup on
-# det_prior_ready and held 500 more hold cells (same record), so this one moves
-# the det_llr_ group alone and leaves the repairs free.
+# detailed placer legalizes it. It runs after the clock tree is built and
+# balanced and before timing is repaired (post_cts.tcl): moved after global
+# placement instead, the cells gave the tree a new placement, and the builds
+# that did so held 300 to 500 more hold cells (same record).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0

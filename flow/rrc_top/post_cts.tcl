@@ -1,5 +1,12 @@
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# the det_llr_ port cells beside their pins, once the tree stands, so that
+# moving them does not change the tree (flow/rrc_top/port_cells.tcl)
+global_route -start_incremental
+source [file join [file dirname [info script]] port_cells.tcl]
+detailed_placement
+global_route -end_incremental -allow_congestion
+
 # constraints after the tree
 # The port budgets count from the mean clock arrival, which exists only now.
 # SDC_FILE is unset at this stage, so the path comes under a name of its own.

@@ -116,9 +116,9 @@ floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEW_FILES)
 top_flow = $(TOP_FLOW) $(2) > $(abspath $(TOP_BUILD))/flow_$(1).log 2>&1 || { tail -30 $(abspath $(TOP_BUILD))/flow_$(1).log; exit 1; }
 top_clear = rm -f $(foreach stage,$(1),$(TOP_RESULTS)/$(stage)_*)
 TOP_PLACE_HOOKS = $(addprefix flow/rrc_top/,config.mk outline.py geometry.tcl dont_use.tcl pins.tcl slices.tcl \
-  pdn.tcl scan_stitch.tcl port_cells.tcl place_repair.tcl wire_rc.tcl layer_rc.tcl) flow/scripts/scan_swap.tcl flow/scripts/spares.tcl \
+  pdn.tcl scan_stitch.tcl place_repair.tcl wire_rc.tcl layer_rc.tcl) flow/scripts/scan_swap.tcl flow/scripts/spares.tcl \
   flow/spares.mk $(TOP_TOOL_SETTINGS)
-TOP_CTS_HOOKS = $(addprefix flow/rrc_top/,cts.mk clock_trunk.tcl clock_balance.tcl post_cts.tcl route_layers.tcl) \
+TOP_CTS_HOOKS = $(addprefix flow/rrc_top/,cts.mk clock_trunk.tcl clock_balance.tcl port_cells.tcl post_cts.tcl route_layers.tcl) \
   constraints/rrc_slice.func.sdc
 TOP_ROUTE_HOOKS = $(addprefix flow/rrc_top/,route.mk)
 
