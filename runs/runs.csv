@@ -163,3 +163,8 @@ top_try_01,rrc_top,3051fcd,"top of make_signoff_16 built again with SETUP_SLACK_
 slack_02,rrc_top,3051fcd,"signoff run --only slack on top_try_01: pass",31.1,,5.0,,,,,view_timing_02.rst
 setup_margin_02,rrc_top,3051fcd,"make setup-margin on top_try_01: no class loses near the 18 ps margin",,,,,,,,view_timing_02.rst
 hold_classes_t01,rrc_top,3051fcd,"make hold-classes on top_try_01: top register paths 276, pri_ outputs 369, scan shift 601, decoder inputs 935 HB cells",,,,,,,,view_timing_02.rst
+budgets_r12,rrc_top,3051fcd,"release 1.2 built again from a clone of 3f47e45 (make route-top THREADS=12), sign-off's extraction (signoff run --only parasitics) and make budgets-top: the budgets' coverage of release 1.2 per group and copy, equal to own_checks_11 where both report",,,,,,,,release_1_3.rst
+make_signoff_17,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit 401380b (no port cells, det_llr_ view hold listed against a 10 ps bound) from an empty build folder: both levels SIGNOFF PASS, every own check passed, 4 listed misses of the top's views (+7.4 ps SS, +6.0 ps TT); 2,667 HB cells; 30 minutes",29.1,0,11.8,,0,4424.0,,view_timing_02.rst
+bound_bad_01,rrc_top,3051fcd,"the top's view comparison of make_signoff_17 with the det_llr_ bound at 6 ps: fails as it must",,,,,,,,view_timing_02.rst
+make_signoff_18,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit 44df075 (det_llr_ port cells moved after global placement) from an empty build folder: both levels SIGNOFF PASS, every own check passed, det_llr_ view hold within 0.2 ps; 2,960 HB cells; 31 minutes",32.8,0,13.4,,0,4463.7,,view_timing_02.rst
+top_try_02,rrc_top,3051fcd,"top of make_signoff_17 built again with the det_llr_ port cells moved after the clock tree (commit 362bdcc's flow): 2,784 HB cells, det_llr_ view hold within 0.2 ps, sign-off slack pass (+19.7 ps setup, +11.7 ps hold)",19.7,,11.7,,,,,view_timing_02.rst

@@ -52,12 +52,66 @@ The two repeaters' nets came out 15 to 30% longer than routed (24.0 against 27.5
 
 Both builds held far more hold cells than make_signoff_14: 3,160 HB cells outside the spare clusters in make_signoff_16 and 3,187 in top_try_01, against 2,667. make hold-classes on top_try_01 (hold_classes_t01) put the growth in the top's register paths (276 cells against 116, the worst path -17.9 ps before repair on the trial routes, against +8.8), the ``pri_`` slice outputs (369 against 250), the scan shift paths (601 against 502) and the decoder inputs (935 against 841). None of these classes touches the moved cells. The new placement gave a different clock tree, on whose trial routes u_weight_update.count_total arrived 89 ps after count_pair at FF, but only 54 ps after it on the extraction, where the repaired path then held +75.2 ps. The trial routes' error on the top's tree (run record clock_balance_01) therefore decides the hold cells more than the cells' placement does, and a build's placement moves the count by hundreds.
 
+Three builds of the same flow
+-----------------------------
+
+The port cells were then built in two more ways, each in a clean clone with an empty build folder and ``make signoff THREADS=8``, beside the build without them:
+
+- make_signoff_17, commit 401380b: no port cells, and the det_llr_ input hold listed in make model-timing-top as a miss judged against a bound of 10 ps. The flow's result is byte for byte that of f7141d6.
+- make_signoff_18, commit 44df075: the det_llr_ port cells alone moved after global placement (81 cells, the farthest by 141.5 um), and the repairs left free on the pin nets.
+- top_try_02, then make_signoff_19 on commit 362bdcc: the same 81 cells moved once the clock tree is built and balanced, in flow/rrc_top/post_cts.tcl ahead of the repairs, and legalized there. The placement and the tree are then those of make_signoff_17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - make_signoff_17
+     - make_signoff_18
+     - top_try_02
+   * - Sign-off, both levels
+     - PASS
+     - PASS
+     - slack only: PASS
+   * - HB cells outside the spare clusters
+     - 2,667
+     - 2,960
+     - 2,784
+   * - Top's standard-cell area (um2)
+     - 4,424.0
+     - 4,463.7
+     - about 4,432 (from the router's design area)
+   * - Top's setup and hold slack (ps)
+     - +29.1, +11.8
+     - +32.8, +13.4
+     - +19.7, +11.7
+   * - det_llr_ input hold of the top's views against flat, SS, TT, FF (ps)
+     - +7.4, +6.0, +4.5 (listed misses)
+     - -0.2, -0.2, -0.1
+     - -0.2, -0.1, -0.1
+   * - Largest optimism of any other group (ps)
+     - 1.8
+     - 0.9
+     - 0.8
+   * - Own checks
+     - all passed
+     - all passed
+     - views, hold classes and setup-margin only
+
+make_signoff_18 cured the view but its new placement gave a new tree, on which the decoder inputs and the ``cnt_`` outputs of u_slice1 and u_slice3 took 168 and 139 more hold cells than in make_signoff_17. Moved after the tree, the cells keep that tree, and the view is as good. The 117 cells that top_try_02 holds more than make_signoff_17 are mostly decoder inputs (959 against 841), whose worst path before repair read -43.2 ps against -37.9 ps on the trial routes: the legalization beside the moved cells and the repair's own order move the repair's result even where the clock does not change.
+
+make model-timing-top on make_signoff_17 with the det_llr_ bound set to 6 ps, below the 7.4 ps that it measures, failed as it must (bound_bad_01):
+
+.. code-block:: text
+
+   FAIL: view optimistic by more than 5.0 ps: det_llr_ input rrc_top func slow hold: +7.4 ps, over its listed bound of 6.0 ps
+   MODEL TIMING FAIL
+
 Decision
 --------
 
-The port cells cure the view but cost setup and, in the one draw that was built, about 500 hold cells. Release 1.3 is built without them (commit 6dadf23), on the flow of f7141d6, whose top signed off and passed every own check up to the views. The det_llr_ input hold of the top's views is listed in make model-timing-top as a miss over the 5 ps limit, judged against a bound of 10 ps, with this record as its reason. The integration notes keep asking chip integration for 14 ps of hold margin on those inputs when it times them through the view, or to time flat.
+Release 1.3 is built from commit 362bdcc, with the det_llr_ port cells moved after the tree: its views need no listing, and it keeps 253 fewer hold cells than release 1.2. make_signoff_17 had 117 fewer still, with a listed view. The listing with a bound of its own stays in make model-timing-top for later use, and no group is listed now.
 
 Not done
 --------
 
-A port cell placement that keeps the pin nets short without a new draw of the tree was not found. Moving only the det_llr_ cells, or moving them without keeping the pin nets from the repairs, was not tried. The setup margin of top_try_01 was not kept, because it changes the draw as well. The loss of the det_prior_ready paths is a property of the spine's crowding, and another placement can bring it back: make setup-margin measures it.
+Moving the port cells of the other groups after the tree was not tried, since their pins lie within about 4 um of their cells (scan_in apart, whose view reads within 1.7 ps). The setup margin of top_try_01 was not kept. The loss of the det_prior_ready paths in make_signoff_16 is a property of the spine's crowding, and another placement can bring it back: make setup-margin measures it.
