@@ -168,3 +168,8 @@ make_signoff_17,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit 
 bound_bad_01,rrc_top,3051fcd,"the top's view comparison of make_signoff_17 with the det_llr_ bound at 6 ps: fails as it must",,,,,,,,view_timing_02.rst
 make_signoff_18,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit 44df075 (det_llr_ port cells moved after global placement) from an empty build folder: both levels SIGNOFF PASS, every own check passed, det_llr_ view hold within 0.2 ps; 2,960 HB cells; 31 minutes",32.8,0,13.4,,0,4463.7,,view_timing_02.rst
 top_try_02,rrc_top,3051fcd,"top of make_signoff_17 built again with the det_llr_ port cells moved after the clock tree (commit 362bdcc's flow): 2,784 HB cells, det_llr_ view hold within 0.2 ps, sign-off slack pass (+19.7 ps setup, +11.7 ps hold)",19.7,,11.7,,,,,view_timing_02.rst
+make_signoff_19,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit 362bdcc (det_llr_ port cells moved after the clock tree) from an empty build folder: rrc_slice SIGNOFF PASS; rrc_top SIGNOFF FAIL on record alone (setup +19.7 ps against the recorded +38.4 ps of release 1.2, within 17.8 ps); own checks not run; layouts byte for byte those of top_try_02; 27 minutes",19.7,0,11.7,,0,4431.8,,release_1_3.rst
+own_checks_15,both,3051fcd,"make own-checks on the build of make_signoff_19: every check passed",16.9,,11.3,,,,,release_1_3.rst
+slice_record_15,rrc_slice,3051fcd,"signoff run --record on the build of make_signoff_19: SIGNOFF PASS, runs/signoff.csv renewed",34.1,,7.9,,0,1391.3,,release_1_3.rst
+top_record_15,rrc_top,3051fcd,"signoff run --record on the build of make_signoff_19: SIGNOFF PASS, runs/signoff.csv renewed",19.7,,11.7,,0,4431.8,,release_1_3.rst
+hold_classes_r13,rrc_top,3051fcd,"make hold-classes on the build of make_signoff_19: 2,784 HB cells by class",,,,,,,,release_1_3.rst
