@@ -3,7 +3,7 @@ Specification
 
 Giessenite-RRC is the soft-LLR retry combiner in the read-recovery path of a nearline disk controller. When a sector fails LDPC decode, the block keeps the three latest reads of its 36,864-position codeword as 5-bit detector LLRs and combines them, each scaled by a 6-bit reliability weight, into 6-bit LLRs for the decoder. After each failed decode it turns the decoder's a-posteriori LLRs into extrinsics and streams them to the trellis detector as priors for its next pass over a read. The controller holds two combiners, one for each actuator, and each of them is one instance of this block.
 
-The block is built in ASAP7 for 1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C). It consists of four placements of one hardened slice (rrc_slice), each holding twelve SRAM macros, around a spine (rrc_top) that holds the port pipelines, the retry sequencer, the weight update and the registers. In all it holds about 59,000 placed function cells, 1,216 spare cells for metal-only changes and 48 macros. Its ports, beat formats, commands, registers and resets are specified in Interface, and the slice port contract in its section 'Slice ports'.
+The block is built in ASAP7 for 1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C). It consists of four placements of one hardened slice (rrc_slice), each holding twelve SRAM macros, around a spine (rrc_top) that holds the port pipelines, the retry sequencer, the weight update and the registers. In all it holds about 58,000 placed function cells, 1,216 spare cells for metal-only changes and 48 macros. Its ports, beat formats, commands, registers and resets are specified in Interface, and the slice port contract in its section 'Slice ports'.
 
 Data organization
 -----------------
@@ -245,17 +245,17 @@ The first estimate was about 24,000 cells per slice and 14,000 of the top's own,
    * - rrc_slice
      - 24,000
      - 7,582
-     - 9,138, and 192 spare cells
-     - slice_signoff_15
+     - 9,010, and 192 spare cells
+     - slice_signoff_16
    * - rrc_top, own cells
      - 14,000
      - 15,732
-     - 22,414, and 448 spare cells
-     - top_signoff_15
+     - 22,138, and 448 spare cells
+     - top_signoff_16
    * - block
      - 110,000
      - 46,060
-     - 4 x 9,138 + 22,414 = 58,966, and 1,216 spare cells
+     - 4 x 9,010 + 22,138 = 58,178, and 1,216 spare cells
      -
 
 Combine pipeline
@@ -438,6 +438,8 @@ The channel between upper and lower slices is 6.48 um wide and the spine 21.6 um
    * - spine
      - spine pipeline stages, sequencer, weight update, register file
 
+The flow puts a buffer on each input port before placement, and the placer may leave it anywhere between the pin and its loads. The block's timing views model each input pin with its whole net as one load, which reads hold optimistic when that net is long. The ``det_llr_`` buffers, which the placer had left 46 to 144 um from their pins, are therefore moved to their pins once the clock tree is built and balanced, before timing is repaired, so that the tree keeps its placement. The other groups' buffers lie a median of 2 to 4 um from their pins, and the scan_in buffers, a median of 70 um off, read within 2 ps in the views.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -619,7 +621,7 @@ The mean clock arrival at the registers of each slice copy must lie within 10 ps
 
 The slice's own build measures its insertion delay, the mean, earliest and latest register arrival after its clock pin, at SS and FF for pin slews of 20 and 40 ps (make handoff-slice, clock_insertion.txt). The top reads that file and takes the slice's insertion at the slew that its own tree gives each slice pin, so that no figure of the slice is set by hand. A new measurement redoes the top's clock stage, and make signoff fails when the routed top was balanced on a figure more than 3 ps from the routed slice's.
 
-The delay cells are chosen from measured delays. Each candidate cell (BUFx2 and HB1 in RVT and LVT, HB2 and HB3 in LVT, HB4 in both) is inserted once in front of the branch's loads and once at the head of a chain, and its delay at both corners is read. The chain is the set of at most eight cells whose delays bring the worse of the two corners nearest the target, fewest cells first. Once inserted, the chain is corrected on measured arrivals a cell at a time: each cell is tried as every other candidate and taken out, and each candidate is tried at the head, until no change brings the worse corner nearer. The cells' delays scale from SS to FF by 0.45 to 0.55, less than the top's register tree at about 0.63, so a branch that needs much delay cannot meet both corners. The slice branch needs about 40 ps and lands within about 6 ps at both. The cfg_clk tree needs about 290 ps and lands about 24 ps late at SS and 14 ps early at FF, which its crossing paths' 38 ps of hold uncertainty cover.
+The delay cells are chosen from measured delays. Each candidate cell (BUFx2 and HB1 in RVT and LVT, HB2 and HB3 in LVT, HB4 in both) is inserted once in front of the branch's loads and once at the head of a chain, and its delay at both corners is read. The chain is the set of at most eight cells whose delays bring the worse of the two corners nearest the target, fewest cells first. Once inserted, the chain is corrected on measured arrivals a cell at a time: each cell is tried as every other candidate and taken out, and each candidate is tried at the head, until no change brings the worse corner nearer. The cells' delays scale from SS to FF by 0.45 to 0.55, less than the top's register tree at about 0.63, so a branch that needs much delay cannot meet both corners. The slice branch needs about 40 ps and lands within about 6 ps at both: in release 1.3 the four copies' means lie +2.6 to +6.4 ps from the top's own at SS and -3.5 to -6.1 ps at FF (own_checks_16). The cfg_clk tree needs about 290 ps and lands 16.9 ps late at SS and 16.7 ps early at FF, which its crossing paths' 38 ps of hold uncertainty cover.
 
 Arrivals are read without derates on the wires of a trial global route, the slow corner as the late arrival and the fast corner as the early one. Those routes give the clock nets about a fifth more capacitance than the extraction (37.6 against 31.3 fF on the first net under the register tap in release 1.2), and put the top's register tree 34 ps late at SS and 12 ps late at FF against sign-off's extraction of the routed top. Each tree's mean is therefore taken less a lead of its own at each corner (CLOCK_ROUTE_LEAD_REGISTERS, _SLICES and _CFG). The leads are measured on a routed top by make clock-leads, and the settings name the run that gave them.
 

@@ -10,7 +10,7 @@ Runs
 - hold_margin_01: the first build with the new balance and a margin of 18 ps (commit 5fb7a47). Every hold endpoint at FF within 80 ps of failing, timed on the routes of the global route step's repair and on the extraction of the routed top, with the slices as their fast views, by scripts/hold_endpoints.tcl. The comparison was then made a make target.
 - hold_margin_02: ``make hold-margin`` on the build with the slice's derate-free insertion and the 18 ps margin.
 - own_checks_13 and own_checks_14: ``make signoff`` on the builds of commits 7980a5b (14 ps margin) and 2991043 (14 ps margin and the budget repair).
-- hold_classes_r13: ``make hold-classes`` on the build of commit f7141d6. That build was meant for release 1.3, but its top's timing views failed the comparison with flat timing (run record view_timing_02), so release 1.3 has not been made.
+- hold_classes_f01: ``make hold-classes`` on the build of commit f7141d6 (named hold_classes_r13 when this record was first written). That build was meant for release 1.3, but its top's timing views failed the comparison with flat timing (run record view_timing_02). Release 1.3 was built from commit 26bbf81, with the ``det_llr_`` port cells moved after the tree, and its hold cells by class are in run record release_1_3 (hold_classes_r13, 2,784 cells).
 
 Margins
 -------
@@ -34,16 +34,16 @@ After the first repair, flow/rrc_top/post_cts.tcl now reads each output's allowa
 Cells by class
 --------------
 
-HB cells outside the spare clusters, by class, at FF on the trial routes of the repair (hold_classes_r12 against hold_classes_r13, both by ``make hold-classes``). "Before" is the worst hold slack of the class with its hold cells taken out again. The copies of a slice group are summed.
+HB cells outside the spare clusters, by class, at FF on the trial routes of the repair (hold_classes_r12 against hold_classes_f01, both by ``make hold-classes``). "Before" is the worst hold slack of the class with its hold cells taken out again. The copies of a slice group are summed.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - 1.2 cells
-     - 1.3 cells
+     - f7141d6 cells
      - 1.2 before (ps)
-     - 1.3 before (ps)
+     - f7141d6 before (ps)
      - Reason for the cells that stay
    * - clk inputs, decoder
      - 875
@@ -122,15 +122,15 @@ HB cells outside the spare clusters, by class, at FF on the trial routes of the 
      - 6
      - 
      - 
-     - the rst_n port buffer; in 1.3 also six HB cells of the clock balance chains, which are no hold cells
+     - the rst_n port buffer; in f7141d6 also six HB cells of the clock balance chains, which are no hold cells
    * - total
      - 3,037
      - 2,667
      - 
      - 
-     - 2,661 hold cells and 6 balance cells in 1.3
+     - 2,661 hold cells and 6 balance cells in f7141d6
 
-The top's cell area, leakage, workload power and wire length before and after have not been compared on a release build yet: sign-off of release 1.2 (top_signoff_15) gave 4,453.1 um2, 0.0108 mW, 265.03 mW and 362,793 um, and make_signoff_14 on the build of commit f7141d6 gave 4,424 um2, 264.94 mW and 360,190 um (its leakage not read). scripts/report_compare.py prints such a table from two sign-off reports.
+The top's cell area, leakage, workload power and wire length of release 1.2 and release 1.3 are compared in run record release_1_3: 4,453.1 against 4,431.8 um2, 0.0108 against 0.0110 mW, 265.03 against 265.04 mW and 362,793 against 361,814 um. The build of f7141d6 (make_signoff_14 and make_signoff_17) gave 4,424.0 um2, 0.0110 mW, 264.94 mW and 360,186 um. scripts/report_compare.py prints such a table from two sign-off reports.
 
 What stays open
 ---------------

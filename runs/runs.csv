@@ -173,3 +173,15 @@ own_checks_15,both,3051fcd,"make own-checks on the build of make_signoff_19: eve
 slice_record_15,rrc_slice,3051fcd,"signoff run --record on the build of make_signoff_19: SIGNOFF PASS, runs/signoff.csv renewed",34.1,,7.9,,0,1391.3,,release_1_3.rst
 top_record_15,rrc_top,3051fcd,"signoff run --record on the build of make_signoff_19: SIGNOFF PASS, runs/signoff.csv renewed",19.7,,11.7,,0,4431.8,,release_1_3.rst
 hold_classes_r13,rrc_top,3051fcd,"make hold-classes on the build of make_signoff_19: 2,784 HB cells by class",,,,,,,,release_1_3.rst
+ci_05,both,3051fcd,.ci/run on a clean clone of commit 1e5430d with CI=true and an empty HOME: pass (4.6 min),,,,,,,,release_1_3.rst
+ci_06,both,3051fcd,".ci/run on a clean clone of commit 26bbf81 with CI=true and an empty HOME, beside the release runs: pass (276 s)",,,,,,,,release_1_3.rst
+make_signoff_20,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit 26bbf81 (release 1.3) from an empty build folder: both levels SIGNOFF PASS, every own check passed; DEFs byte for byte those of make_signoff_19; 27.6 minutes",19.7,0,11.7,,0,4431.8,,release_1_3.rst
+slice_signoff_16,rrc_slice,3051fcd,"sign-off in make_signoff_20: SIGNOFF PASS, 29 passed",34.1,0,7.9,,0,1391.3,,release_1_3.rst
+top_signoff_16,rrc_top,3051fcd,"sign-off in make_signoff_20: SIGNOFF PASS, 30 passed",19.7,0,11.7,,0,4431.8,,release_1_3.rst
+own_checks_16,both,3051fcd,"own checks of make_signoff_20: every check passed; flat setup +16.9 ps SS, flat hold +11.3 ps FF, skew 31.8 ps SS, slice copies within 6.4 ps of the top's registers",16.9,,11.3,,,,,release_1_3.rst
+slvt_top_01,rrc_top,3051fcd,"scripts/check_vt_share.py on the top's routed DEF of make_signoff_20: SL 0.0%",,,,,,,,release_1_3.rst
+handoff_release_1_3,both,3051fcd,"make handoff THREADS=8 HANDOFF_RUN=release_1_3 after make_signoff_20: 36 files, manifest names 26bbf81 and both levels' PASS",,,,,,,,release_1_3.rst
+slice_release_14,rrc_slice,3051fcd,"signoff run --release on make_signoff_20's build: SIGNOFF PASS, 29 passed (8.5 min)",34.1,0,7.9,,0,1391.3,,release_1_3.rst
+top_release_14,rrc_top,3051fcd,"signoff run --release on make_signoff_20's build: SIGNOFF PASS, 30 passed (15.4 min)",19.7,0,11.7,,0,4431.8,,release_1_3.rst
+slice_record_16,rrc_slice,3051fcd,"signoff run --record on make_signoff_20's build: SIGNOFF PASS, runs/signoff.csv unchanged",34.1,0,7.9,,0,1391.3,,release_1_3.rst
+top_record_16,rrc_top,3051fcd,"signoff run --record on make_signoff_20's build: SIGNOFF PASS, runs/signoff.csv unchanged (15.6 min)",19.7,0,11.7,,0,4431.8,,release_1_3.rst

@@ -1,5 +1,5 @@
-The top's det_llr_ hold views against flat timing
-=================================================
+The top's ``det_llr_`` hold views against flat timing
+=====================================================
 
 Run make_signoff_14: ``make signoff THREADS=8`` on commit a7912fa, whose build is that of commit f7141d6, from an empty build folder on 2026-12-22. It took 54 minutes. Both levels passed sign-off (rrc_slice: 29 checks passed; rrc_top: 30 passed). Every own check up to the top's timing views passed, among them flat timing at SS and FF in both modes (setup +24.8 ps at SS, hold +11.3 ps at FF, func mode), the clock tree (each slice copy's mean register arrival +2.6 to +4.4 ps from the top's own at SS, -5.4 to -5.8 ps at FF, limit 10 ps), the slice clock check (within 3 ps) and its bad case, and the slice's views. The comparison of the top's views with flat timing (make model-timing-top) failed, and make stopped there, so the checks after it in make signoff did not run in this build:
 
@@ -17,7 +17,7 @@ Shift mode read the same. Every other group was within 1.8 ps for hold and optim
 Cause
 -----
 
-The cause is the one that run record view_timing_01 found on release 1.2, where the group reached 4.2 ps: the view gives each input pin its whole net as one lumped capacitance, and the driver outside is slower into it than into the resistive net in flat timing. The 81 det_llr_ pins lie on the north edge, and the cell that each drives lay 45.6 to 109.2 um of routed wire away in the routed top (75.1 um the median). Every other input group's median was 2.3 to 4.1 um, except the scan_in pins (70.2 um, hold within 1.7 ps). The flow's port buffers came that far from their pins in global placement, 86.7 um on the mean and 143.8 um at most, since a buffer between a pin and its loads has the same wire length wherever it stands on the line between them.
+The cause is the one that run record view_timing_01 found on release 1.2, where the group reached 4.2 ps: the view gives each input pin its whole net as one lumped capacitance, and the driver outside is slower into it than into the resistive net in flat timing. The 81 ``det_llr_`` pins lie on the north edge, and the cell that each drives lay 45.6 to 109.2 um of routed wire away in the routed top (75.1 um the median). Every other input group's median was 2.3 to 4.1 um, except the scan_in pins (70.2 um, hold within 1.7 ps). The flow's port buffers came that far from their pins in global placement, 86.7 um on the mean and 143.8 um at most, since a buffer between a pin and its loads has the same wire length wherever it stands on the line between them.
 
 Change
 ------
@@ -27,7 +27,7 @@ flow/rrc_top/port_cells.tcl, after global placement, puts each input port's sing
 Build with the port cells
 -------------------------
 
-Run make_signoff_15, started on the change in the project's own folder, was stopped with the session that started it and gave no result. Run make_signoff_16 took a clean clone of commit 1c70441 with an empty build folder through ``make signoff THREADS=8`` on 2026-12-22 (27 minutes, the slice's flow stages replayed by the place-and-route tool). The hook moved 483 cells, the farthest by 185.6 um. The slice passed sign-off again (29 passed). The top did not:
+Run make_signoff_15, started on the change in the project's own folder, was stopped with the session that started it and gave no result. Run make_signoff_16 took a clean clone of commit 1c70441 with an empty build folder through ``make signoff THREADS=8`` on 2026-12-22 (27 minutes). The hook moved 483 cells, the farthest by 185.6 um. The slice passed sign-off again (29 passed). The top did not:
 
 .. code-block:: text
 
@@ -57,8 +57,8 @@ Three builds of the same flow
 
 The port cells were then built in two more ways, each in a clean clone with an empty build folder and ``make signoff THREADS=8``, beside the build without them:
 
-- make_signoff_17, commit 401380b: no port cells, and the det_llr_ input hold listed in make model-timing-top as a miss judged against a bound of 10 ps. The flow's result is byte for byte that of f7141d6.
-- make_signoff_18, commit 44df075: the det_llr_ port cells alone moved after global placement (81 cells, the farthest by 141.5 um), and the repairs left free on the pin nets.
+- make_signoff_17, commit 401380b: no port cells, and the ``det_llr_`` input hold listed in make model-timing-top as a miss judged against a bound of 10 ps. The flow's result is byte for byte that of f7141d6.
+- make_signoff_18, commit 44df075: the ``det_llr_`` port cells alone moved after global placement (81 cells, the farthest by 141.5 um), and the repairs left free on the pin nets.
 - top_try_02, then make_signoff_19 on commit 362bdcc: the same 81 cells moved once the clock tree is built and balanced, in flow/rrc_top/post_cts.tcl ahead of the repairs, and legalized there. The placement and the tree are then those of make_signoff_17.
 
 .. list-table::
@@ -84,7 +84,7 @@ The port cells were then built in two more ways, each in a clean clone with an e
      - +29.1, +11.8
      - +32.8, +13.4
      - +19.7, +11.7
-   * - det_llr_ input hold of the top's views against flat, SS, TT, FF (ps)
+   * - ``det_llr_`` input hold of the top's views against flat, SS, TT, FF (ps)
      - +7.4, +6.0, +4.5 (listed misses)
      - -0.2, -0.2, -0.1
      - -0.2, -0.1, -0.1
@@ -99,7 +99,7 @@ The port cells were then built in two more ways, each in a clean clone with an e
 
 make_signoff_18 cured the view but its new placement gave a new tree, on which the decoder inputs and the ``cnt_`` outputs of u_slice1 and u_slice3 took 168 and 139 more hold cells than in make_signoff_17. Moved after the tree, the cells keep that tree, and the view is as good. The 117 cells that top_try_02 holds more than make_signoff_17 are mostly decoder inputs (959 against 841), whose worst path before repair read -43.2 ps against -37.9 ps on the trial routes: the legalization beside the moved cells and the repair's own order move the repair's result even where the clock does not change.
 
-make model-timing-top on make_signoff_17 with the det_llr_ bound set to 6 ps, below the 7.4 ps that it measures, failed as it must (bound_bad_01):
+make model-timing-top on make_signoff_17 with the ``det_llr_`` bound set to 6 ps, below the 7.4 ps that it measures, failed as it must (bound_bad_01):
 
 .. code-block:: text
 
@@ -109,9 +109,9 @@ make model-timing-top on make_signoff_17 with the det_llr_ bound set to 6 ps, be
 Decision
 --------
 
-Release 1.3 is built from commit 362bdcc, with the det_llr_ port cells moved after the tree: its views need no listing, and it keeps 253 fewer hold cells than release 1.2. make_signoff_17 had 117 fewer still, with a listed view. The listing with a bound of its own stays in make model-timing-top for later use, and no group is listed now.
+Release 1.3 is built from the flow of commit 362bdcc (release commit 26bbf81, which adds only the renewed sign-off record), with the ``det_llr_`` port cells moved after the tree: its views need no listing, and it keeps 253 fewer hold cells than release 1.2. make_signoff_17 had 117 fewer still, with a listed view. The listing with a bound of its own stays in make model-timing-top for later use, and no group is listed now.
 
 Not done
 --------
 
-Moving the port cells of the other groups after the tree was not tried, since their pins lie within about 4 um of their cells (scan_in apart, whose view reads within 1.7 ps). The setup margin of top_try_01 was not kept. The loss of the det_prior_ready paths in make_signoff_16 is a property of the spine's crowding, and another placement can bring it back: make setup-margin measures it.
+Moving the port cells of the other groups after the tree was not tried, since their cells lie a median of 2 to 4 um from their pins (scan_in apart, whose view reads within 1.7 ps). The setup margin of top_try_01 was not kept. The loss of the det_prior_ready paths in make_signoff_16 is a property of the spine's crowding, and another placement can bring it back: make setup-margin measures it.
