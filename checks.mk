@@ -79,6 +79,7 @@ FLAT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 flat_libs = $(call top_libs,$(flat_corner_$(1)),RVT LVT SLVT) $(SRAM_LIB)
 flat_corner_slow = SS
 flat_corner_fast = FF
+flat_corner_typical = TT
 
 ifdef FLAT_TOP_DB
 FLAT_TOP_NETLIST = $(FLAT_DIR)/rrc_top_placed.v
@@ -118,10 +119,13 @@ flat_session = LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(2))" TOP_NETLIST=$(a
   grep -h "^setup\|^hold" $(FLAT_DIR)/$(1)_$(2).rpt 2>/dev/null; \
   if [ $$status -ne 0 ]; then failed=1; grep -h "ERROR\|FAIL" $(FLAT_DIR)/$(1)_$(2).log $(FLAT_DIR)/$(1)_$(2).rpt | head -5; fi;
 
-flat-timing: $(FLAT_INPUTS)
+# SS and FF bound the timing, and TT is timed too, since the specification asks
+# for every mode at every corner.
+FLAT_CORNERS ?= slow typical fast
+flat-timing: $(FLAT_INPUTS) $(foreach corner,typical,$(call flat_top_spef,$(corner)) $(call flat_slice_spef,$(corner)))
 	mkdir -p $(FLAT_DIR)
 	@failed=0; \
-	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_session,$(mode),$(corner)))) \
+	$(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
 	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; exit 1; fi
 
 # clock tree across both levels
@@ -160,7 +164,6 @@ MODEL_VIEWS ?= $(TOP_SLICE_DIR)
 MODEL_TOLERANCE ?= 5
 MODEL_MODES ?= func shift
 MODEL_CORNERS ?= slow typical fast
-flat_corner_typical = TT
 MODEL_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(foreach corner,$(MODEL_CORNERS),$(call flat_top_spef,$(corner)) \
   $(call flat_slice_spef,$(corner)))
 model_report = $(abspath $(MODEL_DIR))/$(1)_$(2)_$(3)
