@@ -141,6 +141,9 @@ Across both levels, from make signoff's own checks:
    * - Hold, func and shift at FF (ps)
      - +10.3
      - +11.3
+   * - Setup and hold, func at TT (ps)
+     - not timed
+     - +117.9, +18.0 (flat_tt_01)
    * - Skew of the 15,038 registers at SS and FF (ps)
      - 39.3, 39.6
      - 31.8, 28.2
@@ -481,7 +484,7 @@ Every own check of make signoff passed (own_checks_16). Excerpts, SS first where
    keep-out: 51 logic cells left out of the reach, the farthest 114.2 um from a full cluster
    SPARES PASS                                   (slice and top, and the five bad cases)
 
-The SLVT share of the top is not part of make signoff. scripts/check_vt_share.py on the top's routed DEF of make_signoff_20 read "22138 logic cells (L 2421, R 19717) and 448 spare cells: SL 0.0%, limit 35%" (slvt_top_01).
+make flat-timing timed SS and FF only in make_signoff_20. It now times TT as well, and run flat_tt_01, make flat-timing with that change on the release build, passed at all three corners in both modes. The SLVT share of the top is not part of make signoff. scripts/check_vt_share.py on the top's routed DEF of make_signoff_20 read "22138 logic cells (L 2421, R 19717) and 448 spare cells: SL 0.0%, limit 35%" (slvt_top_01).
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +494,7 @@ The SLVT share of the top is not part of make signoff. scripts/check_vt_share.py
    * - both levels SIGNOFF PASS, both release runs pass
      - met: slice_signoff_16, top_signoff_16, slice_release_14, top_release_14
    * - flat timing passes every mode at every corner, flat hold at least +5 ps at FF
-     - met: +16.9 ps setup, +11.3 ps hold (own_checks_16)
+     - met: +16.9 ps setup at SS, +11.3 ps hold at FF (own_checks_16); at TT +117.9 and +18.0 ps in func mode and +243.1 and +18.0 ps in shift mode (flat_tt_01)
    * - every slice port budget covered by 10 ps in every group and copy
      - met: at least 24.4 ps of -max and 11.5 ps of -min
    * - the slice's budget set and both outlines unchanged

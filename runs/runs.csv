@@ -186,3 +186,4 @@ top_release_14,rrc_top,3051fcd,"signoff run --release on make_signoff_20's build
 slice_record_16,rrc_slice,3051fcd,"signoff run --record on make_signoff_20's build: SIGNOFF PASS, runs/signoff.csv unchanged",34.1,0,7.9,,0,1391.3,,release_1_3.rst
 top_record_16,rrc_top,3051fcd,"signoff run --record on make_signoff_20's build: SIGNOFF PASS, runs/signoff.csv unchanged (15.6 min)",19.7,0,11.7,,0,4431.8,,release_1_3.rst
 ci_07,both,3051fcd,".ci/run on a clean clone of commit 7a5d61a (release 1.3 documents) with CI=true and an empty HOME: pass (294 s)",,,,,,,,release_1_3.rst
+flat_tt_01,both,3051fcd,"make flat-timing with TT added, on the build of make_signoff_20: pass; func TT setup +117.9 ps, hold +18.0 ps",117.9,,18.0,,,,,release_1_3.rst
