@@ -125,7 +125,7 @@ Every figure of release 1.2 comes from its release runs (make_signoff_10, slice_
      - 0, 189,287 in 16
      - 0, 188,458 in 15
 
-Function cells are counted by the spare check (logic cells within its reach and in its keep-out) and the area by sign-off, less the spare clusters' area. The top's leakage counts its own cells only, and each slice with its own run. The drc draws sample 40 of the slice's 198 windows and 192 of the block's 960, the same windows in both releases (seed 1). Release 1.2 was drawn with seeds 1 to 4 (415 and 81 windows); release 1.3 was drawn with seed 1 only.
+Function cells are counted by the spare check (logic cells within its reach and in its keep-out) and the area by sign-off, less the spare clusters' area. The top's leakage counts its own cells only, and each slice with its own run. The drc draws sample 40 of the slice's 198 windows and 192 of the block's 960, the same windows in both releases (seed 1). Both releases were drawn again with seeds 2 to 4 (section 'drc draws').
 
 Across both levels, from make signoff's own checks:
 
@@ -509,13 +509,31 @@ make flat-timing timed SS and FF only in make_signoff_20. It now times TT as wel
 Not run, and seen and left alone
 --------------------------------
 
-- The drc was drawn with seed 1 only, at both levels.
+- The drc draws of seeds 1 to 4 cover 420 of the block's 960 windows and 81 of the slice's 198. The rest of both dies is unchecked.
 - The balance was read at SS and FF, not at TT.
 - The decoder inputs keep the largest class of hold buffers, set by the input budget and by registers behind the entries' clock gates that the tree clocks late. The trial routes put the top's register tree 13 to 36 ps late; the balance's leads correct for it, the first hold repair does not.
 - The top's setup slack fell from +38.4 to +19.7 ps, on the dec_app_data inputs into the APP input entries, which the repair left at -3.5 ps on its trial routes and the extraction reads 13.6 ps better (make setup-margin on top_try_02, the same layout). In another build the det_prior_ready paths across the crowded spine lost up to 17.8 ps from the trial routes to the extraction instead (run record view_timing_02). The flow keeps no setup margin, so a later placement can miss setup at sign-off: make setup-margin measures it.
 - The block's view reads single scan_in pins up to 9.1 ps optimistic on hold at SS; the group reads within 0.7 ps (Integration notes, section 'Timing model').
 - The cfg_clk tree lands 16.9 ps late at SS and 16.7 ps early at FF, as the delay cells' SS to FF ratio allows, inside the crossing's 38 ps of hold uncertainty.
 - The top's leakage moved from 0.0108 to 0.0110 mW and was not analysed further.
+
+drc draws
+---------
+
+After the release the layout was drawn again with ``signoff run signoff/NAME.toml --only drc --seed N`` in the release clone: the block with seeds 2 to 4 (runs drc_seed_18 to drc_seed_20, 4 threads each, side by side, 1,679 to 1,724 s) and the slice with seeds 2 to 4 (runs slice_drc_seed_15 to slice_drc_seed_17, one thread each, 842 to 930 s), all six at once. Every draw passed with no judged marker; the stock markers lie in 15 rules at the block and 11 at the slice, as in seed 1. ``scripts/drc_windows.py`` counted the distinct windows:
+
+.. code-block:: text
+
+   build/signoff/rrc_top/drc: 192 windows, 192 distinct, 192 not in an earlier folder
+   build/drc/top_seed2/drc: 192 windows, 192 distinct, 98 not in an earlier folder
+   build/drc/top_seed3/drc: 192 windows, 192 distinct, 73 not in an earlier folder
+   build/drc/top_seed4/drc: 192 windows, 191 distinct, 57 not in an earlier folder
+   distinct windows of all draws: 420 of 960 (43.8%)
+   build/signoff/rrc_slice/drc: 40 windows, 40 distinct, 40 not in an earlier folder
+   build/drc/slice_seed2/drc: 40 windows, 40 distinct, 17 not in an earlier folder
+   build/drc/slice_seed3/drc: 40 windows, 40 distinct, 14 not in an earlier folder
+   build/drc/slice_seed4/drc: 40 windows, 40 distinct, 10 not in an earlier folder
+   distinct windows of all draws: 81 of 198 (40.9%)
 
 CI
 --

@@ -187,3 +187,9 @@ slice_record_16,rrc_slice,3051fcd,"signoff run --record on make_signoff_20's bui
 top_record_16,rrc_top,3051fcd,"signoff run --record on make_signoff_20's build: SIGNOFF PASS, runs/signoff.csv unchanged (15.6 min)",19.7,0,11.7,,0,4431.8,,release_1_3.rst
 ci_07,both,3051fcd,".ci/run on a clean clone of commit 7a5d61a (release 1.3 documents) with CI=true and an empty HOME: pass (294 s)",,,,,,,,release_1_3.rst
 flat_tt_01,both,3051fcd,"make flat-timing with TT added, on the build of make_signoff_20: pass; func TT setup +117.9 ps, hold +18.0 ps",117.9,,18.0,,,,,release_1_3.rst
+drc_seed_18,rrc_top,3051fcd,"sign-off drc with seed 2 on release 1.3 (pass; 192 of 960 windows, 98 new)",,,,,0,,,release_1_3.rst
+drc_seed_19,rrc_top,3051fcd,"sign-off drc with seed 3 on release 1.3 (pass; 192 of 960 windows, 73 new)",,,,,0,,,release_1_3.rst
+drc_seed_20,rrc_top,3051fcd,"sign-off drc with seed 4 on release 1.3 (pass; 192 of 960 windows, 57 new; 420 distinct windows in seeds 1 to 4)",,,,,0,,,release_1_3.rst
+slice_drc_seed_15,rrc_slice,3051fcd,"sign-off drc with seed 2 on release 1.3 (pass; 40 of 198 windows, 17 new)",,,,,0,,,release_1_3.rst
+slice_drc_seed_16,rrc_slice,3051fcd,"sign-off drc with seed 3 on release 1.3 (pass; 40 of 198 windows, 14 new)",,,,,0,,,release_1_3.rst
+slice_drc_seed_17,rrc_slice,3051fcd,"sign-off drc with seed 4 on release 1.3 (pass; 40 of 198 windows, 10 new; 81 distinct windows in seeds 1 to 4)",,,,,0,,,release_1_3.rst
