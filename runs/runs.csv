@@ -193,3 +193,4 @@ drc_seed_20,rrc_top,3051fcd,"sign-off drc with seed 4 on release 1.3 (pass; 192 
 slice_drc_seed_15,rrc_slice,3051fcd,"sign-off drc with seed 2 on release 1.3 (pass; 40 of 198 windows, 17 new)",,,,,0,,,release_1_3.rst
 slice_drc_seed_16,rrc_slice,3051fcd,"sign-off drc with seed 3 on release 1.3 (pass; 40 of 198 windows, 14 new)",,,,,0,,,release_1_3.rst
 slice_drc_seed_17,rrc_slice,3051fcd,"sign-off drc with seed 4 on release 1.3 (pass; 40 of 198 windows, 10 new; 81 distinct windows in seeds 1 to 4)",,,,,0,,,release_1_3.rst
+ci_08,both,3051fcd,".ci/run on a clean clone of commit b01ae04 with CI=true and an empty HOME: pass (270 s)",,,,,,,,release_1_3.rst
