@@ -39,9 +39,16 @@ all: place-slice
 # content stamps
 # A stage is redone when the content of its inputs or its settings changes, not
 # their dates, which a checkout changes too. Each stamp holds a hash of both and
-# is written again only when that hash changes.
-content_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# is written again only when that hash changes. Files in the checkout are named
+# relative to it, so that a build folder copied to another clone keeps its
+# stamps. The build link is not resolved for this, or its files would fall
+# outside the checkout.
+# Stamp recipes start with +, so that make -n works the stamps out too and lists
+# only the stages that would run. Note that make -n then writes a stamp whose
+# inputs changed, as make would.
+checkout_paths = $(patsubst $(CURDIR)/%,%,$(1))
+content_stamp = mkdir -p $(@D) && { sha256sum $(call checkout_paths,$(1)) && echo '$(subst $(CURDIR)/,,$(2))'; } \
+  | sha256sum > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
 
@@ -68,30 +75,30 @@ slice_flow = $(SLICE_FLOW) $(2) > $(abspath $(SLICE_BUILD))/flow_$(1).log 2>&1 |
 synth-slice: $(SLICE_BUILD)/synth.v
 
 $(SLICE_STAMPS)/synth: FORCE
-	@$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(SYNTH_EFFORT))
+	+@$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(SYNTH_EFFORT))
 
 $(SLICE_STAMPS)/floorplan: FORCE
-	@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/config.mk flow/rrc_slice/pins.tcl flow/rrc_slice/macros.tcl \
+	+@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/config.mk flow/rrc_slice/pins.tcl flow/rrc_slice/macros.tcl \
 	  flow/rrc_slice/tapcell.tcl flow/rrc_slice/pdn.tcl flow/rrc_slice/post_pdn.tcl flow/rrc_slice/m6_bands.tcl \
 	  flow/rrc_slice/sram_pads.tcl flow/scripts/dont_use.tcl \
 	  flow/scripts/scan_swap.tcl,$(PLATFORM_DIR))
 
 $(SLICE_STAMPS)/place: FORCE
-	@$(call content_stamp,flow/scripts/scan_stitch.tcl flow/scripts/dont_use.tcl,)
+	+@$(call content_stamp,flow/scripts/scan_stitch.tcl flow/scripts/dont_use.tcl,)
 
 $(SLICE_STAMPS)/spares: FORCE
-	@$(call content_stamp,flow/scripts/spares.tcl flow/spares.mk,)
+	+@$(call content_stamp,flow/scripts/spares.tcl flow/spares.mk,)
 
 $(SLICE_STAMPS)/cts: FORCE
-	@$(call content_stamp,flow/rrc_slice/cts.mk flow/rrc_slice/pre_cts.tcl flow/rrc_slice/post_cts.tcl,)
+	+@$(call content_stamp,flow/rrc_slice/cts.mk flow/rrc_slice/pre_cts.tcl flow/rrc_slice/post_cts.tcl,)
 
 $(SLICE_STAMPS)/route: FORCE
-	@$(call content_stamp,flow/rrc_slice/route.mk,)
+	+@$(call content_stamp,flow/rrc_slice/route.mk,)
 
 # The netlist is compared by content too, since synthesis can give the same
 # netlist again.
 $(SLICE_STAMPS)/netlist: $(SLICE_BUILD)/synth.v FORCE
-	@$(call content_stamp,$(SLICE_BUILD)/synth.v,)
+	+@$(call content_stamp,$(SLICE_BUILD)/synth.v,)
 
 # floorplan
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
@@ -215,7 +222,7 @@ SLICE_FEED_VSS = 9.936
 SLICE_FEED = FEED_PITCH=$(SLICE_FEED_PITCH) FEED_VDD=$(SLICE_FEED_VDD) FEED_VSS=$(SLICE_FEED_VSS)
 
 $(SLICE_STAMPS)/views: FORCE
-	@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/views.tcl flow/scripts/extract.tcl flow/rrc_slice/abstract.tcl,$(SLICE_VIEWS_DROP) $(SLICE_FEED))
+	+@$(call content_stamp,$(SLICE_SDC) flow/rrc_slice/views.tcl flow/scripts/extract.tcl flow/rrc_slice/abstract.tcl,$(SLICE_VIEWS_DROP) $(SLICE_FEED))
 
 $(SLICE_VIEWS)/rrc_slice.sdc: $(SLICE_STAMPS)/views
 	mkdir -p $(SLICE_VIEWS)
@@ -238,8 +245,11 @@ $(SLICE_BUILD)/rrc_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/rrc_
 # Measured at SS and FF, each in a session of its own, at two pin slews that
 # bracket what the top's tree gives the pin.
 SLICE_CLOCK_SLEWS = 20 40
+$(SLICE_STAMPS)/clock: FORCE
+	+@$(call content_stamp,flow/rrc_slice/clock_insertion.tcl,$(SLICE_CLOCK_SLEWS))
+
 $(SLICE_BUILD)/clock_insertion.txt: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/rrc_slice.sdc $(SLICE_VIEWS)/rrc_slice.spef \
-  flow/rrc_slice/clock_insertion.tcl
+  $(SLICE_STAMPS)/clock
 	echo "# corner, pin slew, mean, earliest and latest register arrival (ps), registers" > $@.new
 	$(foreach corner,slow fast,DESIGN_ODB=$(SLICE_RESULTS)/6_final.odb SPEF=$(abspath $(SLICE_VIEWS))/rrc_slice.spef \
 	  SDC=$(abspath $(SLICE_VIEWS))/rrc_slice.sdc LIBS="$(call slice_corner_libs,$(slice_corner_$(corner)))" \

@@ -35,12 +35,11 @@ TOP_VIEW_FILES = $(foreach view,rrc_slice.lef rrc_slice_slow.lib rrc_slice_typic
 TOP_STAMPS = $(TOP_BUILD)/stamps
 
 # content stamps
-# A stage is redone when the content of its inputs or its settings changes, not
-# their dates, which a checkout changes too. Each stamp holds a hash of both and
-# is written again only when that hash changes.
+# The same as in the root Makefile, for runs of this file alone.
 ifndef content_stamp
-content_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+checkout_paths = $(patsubst $(CURDIR)/%,%,$(1))
+content_stamp = mkdir -p $(@D) && { sha256sum $(call checkout_paths,$(1)) && echo '$(subst $(CURDIR)/,,$(2))'; } \
+  | sha256sum > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
 endif
 
@@ -56,7 +55,7 @@ TOP_SLICE_DIR ?= $(BUILD_DIR)/rrc_slice
 synth-top: $(TOP_BUILD)/synth.v
 
 $(TOP_STAMPS)/synth: FORCE
-	@$(call content_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl tools/top.mk,$(TOP_SLOW_LIBS))
+	+@$(call content_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl tools/top.mk,$(TOP_SLOW_LIBS))
 
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth
 	$(top-synthesize)
@@ -64,7 +63,7 @@ $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth
 # The netlist is compared by content too, since synthesis can give the same
 # netlist again.
 $(TOP_STAMPS)/netlist: $(TOP_BUILD)/synth.v FORCE
-	@$(call content_stamp,$(TOP_BUILD)/synth.v $(TOP_SDC),)
+	+@$(call content_stamp,$(TOP_BUILD)/synth.v $(TOP_SDC),)
 
 cells-top: $(TOP_BUILD)/synth.v
 	$(PYTHON) flow/rrc_top/unit_cells.py $< $(foreach lef,$(TOP_LAYOUT_LEFS),--lef $(lef)) | tee $(TOP_BUILD)/synth/units.txt
@@ -76,7 +75,7 @@ TOP_SLICE_FILES = $(foreach view,rrc_slice.lef rrc_slice_slow.lib rrc_slice_typi
   $(TOP_SLICE_DIR)/$(view))
 
 $(TOP_STAMPS)/views: $(TOP_SLICE_FILES) FORCE
-	@$(call content_stamp,$(TOP_SLICE_FILES),)
+	+@$(call content_stamp,$(TOP_SLICE_FILES),)
 
 $(TOP_VIEW_FILES) &: $(TOP_STAMPS)/views
 	mkdir -p $(TOP_VIEWS)
@@ -123,13 +122,13 @@ TOP_CTS_HOOKS = $(addprefix flow/rrc_top/,cts.mk clock_trunk.tcl clock_balance.t
 TOP_ROUTE_HOOKS = $(addprefix flow/rrc_top/,route.mk)
 
 $(TOP_STAMPS)/place: FORCE
-	@$(call content_stamp,$(TOP_PLACE_HOOKS),$(PLATFORM_DIR))
+	+@$(call content_stamp,$(TOP_PLACE_HOOKS),$(PLATFORM_DIR))
 
 $(TOP_STAMPS)/cts: $(TOP_SLICE_CLOCK) FORCE
-	@$(call content_stamp,$(TOP_CTS_HOOKS) $(TOP_SLICE_CLOCK),)
+	+@$(call content_stamp,$(TOP_CTS_HOOKS) $(TOP_SLICE_CLOCK),)
 
 $(TOP_STAMPS)/route: FORCE
-	@$(call content_stamp,$(TOP_ROUTE_HOOKS),)
+	+@$(call content_stamp,$(TOP_ROUTE_HOOKS),)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/place $(TOP_VIEW_FILES)
 	$(call top_clear,2 3 4 5 6)
@@ -186,7 +185,7 @@ top_view_libs = $(call top_libs,$(top_corner_$(1)),RVT LVT) $(TOP_VIEWS)/rrc_sli
 handoff-top: $(TOP_HANDOFF)
 
 $(TOP_STAMPS)/handoff: FORCE
-	@$(call content_stamp,$(TOP_SDC) flow/rrc_top/views.tcl flow/scripts/extract.tcl flow/rrc_top/abstract.tcl,)
+	+@$(call content_stamp,$(TOP_SDC) flow/rrc_top/views.tcl flow/scripts/extract.tcl flow/rrc_top/abstract.tcl,)
 
 $(TOP_VIEWS_OUT)/rrc_top.sdc: $(TOP_STAMPS)/handoff
 	mkdir -p $(TOP_VIEWS_OUT)
