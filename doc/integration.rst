@@ -390,7 +390,25 @@ Hand-off views
      - rrc_slice_spares.csv
      - rrc_top_spares.csv
 
-The parasitics come from the sign-off extraction, which writes one extraction under each corner's name, so the three files of a level are identical. flat_timing holds setup and hold across both levels in both modes, the slice port budgets against flat timing, and the clock insertion and skew across both levels, each at SS and FF.
+The parasitics come from the sign-off extraction, which writes one extraction under each corner's name, so the three files of a level are identical.
+
+The folder flat_timing holds the reports of flat timing, which times both levels together on the routed netlists and the sign-off extraction of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Contents
+     - Corners
+   * - func_<corner>.rpt, shift_<corner>.rpt
+     - setup and hold in the functional and the shift mode
+     - slow (SS), typical (TT), fast (FF)
+   * - budgets_<corner>.rpt
+     - slice port budgets against flat timing
+     - slow (SS), fast (FF)
+   * - clock_<corner>.rpt
+     - clock insertion and skew
+     - slow (SS), fast (FF)
 
 Reuse of the slice
 ------------------

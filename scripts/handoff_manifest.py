@@ -57,6 +57,9 @@ def main():
     missing = [str(source) for _, source, _, _ in entries if not source.is_file()]
     if missing:
         fail("missing " + ", ".join(missing))
+    empty = [str(source) for _, source, _, _ in entries if source.stat().st_size == 0]
+    if empty:
+        fail("empty " + ", ".join(empty))
 
     commit = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True).stdout.strip()
     changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
