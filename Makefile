@@ -56,6 +56,7 @@ include $(wildcard tools/*.mk)
 -include flow/rrc_top/rrc_top.mk
 include checks.mk
 include hold.mk
+include correlation.mk
 include ci.mk
 include release.mk
 

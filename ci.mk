@@ -33,7 +33,7 @@ ci-four-state:
 # caught the fault.
 MUTANT_DIR = $(CI_OUT)/mutants
 MUTANT_PATCHES ?= tests/mutants
-MUTANT_SOURCES = Makefile checks.mk hold.mk ci.mk release.mk design.json rtl tb sim models scripts tools tests/cases flow/spares.mk
+MUTANT_SOURCES = Makefile checks.mk hold.mk correlation.mk ci.mk release.mk design.json rtl tb sim models scripts tools tests/cases flow/spares.mk
 
 mutant_copy = rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1)/source && \
   cp -r --parents $(MUTANT_SOURCES) $(MUTANT_DIR)/$(1)/source
