@@ -272,7 +272,7 @@ unexport SPARE_CELLS SPARE_TIES SPARE_CELL_SUFFIX SPARE_ROWS SPARE_REACH_LIMIT
 SPARES_SLICE_DEF ?= $(SLICE_BUILD)/final.def
 SPARES_SLICE_CHAINS ?= $(SLICE_RESULTS)/scan_chains.json
 SPARES_TOP_DEF ?= $(TOP_BUILD)/final.def
-SPARES_TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.json
+SPARES_TOP_CHAINS ?= $(TOP_ORDERED_CHAINS)
 SPARES_BAD_DIR = $(CHECKS_DIR)/spares_bad
 level_setting = $(shell sed -n 's/^export $(2) = //p' flow/$(1)/config.mk)
 spares_lefs_rrc_slice = $(FLAT_LEFS)
@@ -380,11 +380,14 @@ clock-leads: $(MEASURE_SPEF) $(TOP_SLICE_CLOCK)
 	$(PYTHON) scripts/clock_leads.py --cts-log $(TOP_BUILD)/flow_cts.log --settings flow/rrc_top/cts.mk \
 	  --means $(MEASURE_DIR)/clock_means_slow.txt $(MEASURE_DIR)/clock_means_fast.txt | tee $(MEASURE_DIR)/clock_leads.txt
 
-HOLD_MARGIN_ENDPOINTS = 20000
-HOLD_MARGIN_SLACK = 80
+# Endpoints are taken 40 ps beyond the 60 ps window, so that one that moves
+# across the window's edge is found on both sides.
+HOLD_MARGIN_ENDPOINTS = 40000
+HOLD_MARGIN_SLACK = 114
 hold_endpoints = DESIGN_ODB=$(TOP_RESULTS)/$(1) SDC=$(abspath $(TOP_SDC)) LIBS="$(call measure_libs,$(or $(4),fast))" \
   ENDPOINTS=$(HOLD_MARGIN_ENDPOINTS) SLACK_MAX=$(HOLD_MARGIN_SLACK) OUT=$(MEASURE_DIR)/hold_$(2).txt \
-  PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_LAYERS=$(abspath flow/rrc_top/route_layers.tcl) $(3) \
+  PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_LAYERS=$(abspath flow/rrc_top/route_layers.tcl) \
+  WIRE_RC=$(abspath flow/rrc_top/wire_rc.tcl) $(3) \
   $(CHECK_PNR) scripts/hold_endpoints.tcl > $(MEASURE_DIR)/hold_$(2).log 2>&1 || { tail -20 $(MEASURE_DIR)/hold_$(2).log; exit 1; }
 
 hold-margin: $(MEASURE_SPEF)
@@ -392,16 +395,16 @@ hold-margin: $(MEASURE_SPEF)
 	$(call hold_endpoints,5_1_grt.odb,routes,)
 	$(call hold_endpoints,6_final.odb,extracted,SPEF=$(abspath $(MEASURE_SPEF)))
 	$(PYTHON) scripts/hold_endpoints_compare.py --routes $(MEASURE_DIR)/hold_routes.txt \
-	  --extracted $(MEASURE_DIR)/hold_extracted.txt \
+	  --extracted $(MEASURE_DIR)/hold_extracted.txt --chains $(TOP_ORDERED_CHAINS) \
 	  --margin $(shell sed -n "s/^export HOLD_SLACK_MARGIN = //p" flow/rrc_top/cts.mk) | tee $(MEASURE_DIR)/hold_margin.txt
 
 # setup-margin: the same for setup at SS, with the setup margin of the repair
 # (SETUP_SLACK_MARGIN)
-SETUP_MARGIN_SLACK = 60
+SETUP_MARGIN_SLACK = 100
 setup-margin: $(MEASURE_SPEF)
 	mkdir -p $(MEASURE_DIR)
 	$(call hold_endpoints,5_1_grt.odb,setup_routes,PATH_DELAY=max SLACK_MAX=$(SETUP_MARGIN_SLACK),slow)
 	$(call hold_endpoints,6_final.odb,setup_extracted,PATH_DELAY=max SLACK_MAX=$(SETUP_MARGIN_SLACK) SPEF=$(abspath $(MEASURE_SPEF)),slow)
 	$(PYTHON) scripts/hold_endpoints_compare.py --check "setup at SS" --routes $(MEASURE_DIR)/hold_setup_routes.txt \
-	  --extracted $(MEASURE_DIR)/hold_setup_extracted.txt \
-	  --margin $(or $(shell sed -n "s/^export SETUP_SLACK_MARGIN = //p" flow/rrc_top/cts.mk),0) | tee $(MEASURE_DIR)/setup_margin.txt
+	  --extracted $(MEASURE_DIR)/hold_setup_extracted.txt --chains $(TOP_ORDERED_CHAINS) \
+	  --margin $(or $(shell sed -n "s/^export TOP_SETUP_MARGIN = //p" flow/rrc_top/cts.mk),0) | tee $(MEASURE_DIR)/setup_margin.txt

@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(WIRE_RC)
   source $::env(ROUTE_LAYERS)
   global_route -allow_congestion
   estimate_parasitics -global_routing

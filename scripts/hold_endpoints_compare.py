@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold (or setup) slack lost per endpoint between the trial routes of the last repair and the extraction, by path class."""
 import argparse
+import json
 import re
 import statistics
 import sys
@@ -11,7 +12,21 @@ parser.add_argument('--extracted', required=True)
 parser.add_argument('--margin', type=float, required=True, help='the margin of the repair, ps')
 parser.add_argument('--check', default='hold at FF', help='the check and corner, for the heading')
 parser.add_argument('--near', type=float, default=7.0, help='ps above the margin that count as repaired to it')
+parser.add_argument('--window', type=float, default=60.0, help='ps above the margin of the endpoints taken by class')
+parser.add_argument('--chains', help='scan chain record, whose chains give the clock of each register')
 args = parser.parse_args()
+
+clocks = {}
+if args.chains:
+    try:
+        chains = json.load(open(args.chains))['chains']
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit(f'MARGIN FAIL: cannot read the scan chains in {args.chains}: {error}')
+    for chain in chains:
+        for flop in chain['flops']:
+            clocks[flop.replace('\\', '')] = chain['clock']
+    if not clocks:
+        sys.exit(f'MARGIN FAIL: {args.chains} lists no register')
 
 
 def read(path):
@@ -67,3 +82,64 @@ for name in sorted(classes):
 if worst_near:
     print(f'worst loss within {args.near:g} ps of the margin: {worst_near[0]:+.1f} ps at {worst_near[3]} '
           f'({worst_near[1]:+.1f} on the routes, {worst_near[2]:+.1f} extracted)')
+
+
+# routes less extraction by path class, over the endpoints within the window
+def port_group(name):
+    words = re.sub(r'\[.*', '', name).split('_')
+    return '_'.join(words[:2 if len(words) > 2 else 1]) + '_'
+
+
+def register_clock(pin):
+    return clocks.get(pin.rsplit('/', 1)[0]) if '/' in pin else None
+
+
+def detailed_class(endpoint, startpoint):
+    if endpoint.endswith('/SI'):
+        return 'scan shift'
+    if '/' not in startpoint:
+        return 'input ' + port_group(startpoint)
+    slice_pin = re.match(r'u_slice\d/([a-z]+_)', startpoint)
+    if slice_pin:
+        return 'slice output ' + slice_pin[1]
+    slice_pin = re.match(r'u_slice\d/([a-z]+_)', endpoint)
+    if slice_pin:
+        return 'slice input ' + slice_pin[1]
+    if '/' not in endpoint:
+        return 'output ' + port_group(endpoint)
+    launch = register_clock(startpoint)
+    capture = register_clock(endpoint)
+    if launch and capture and launch != capture:
+        return f'{launch} to {capture}'
+    if launch and capture:
+        return f'register to register {launch}'
+    return 'register to register' + (', no chain' if clocks else '')
+
+
+bound = args.margin + args.window
+differences = {}
+unpaired = 0
+for endpoint in set(routes) | set(extracted):
+    inside = [table[endpoint][1] <= bound for table in (routes, extracted) if endpoint in table]
+    if not any(inside):
+        continue
+    if endpoint not in routes or endpoint not in extracted:
+        unpaired += 1
+        continue
+    startpoint, slack = routes[endpoint]
+    differences.setdefault(detailed_class(endpoint, startpoint), []).append(slack - extracted[endpoint][1])
+
+print(f'\n{args.check}, routes less extraction (ps) at the endpoints within {args.window:g} ps of the margin '
+      'on the routes or the extraction')
+print(f'{"class":32s} {"endpoints":>9s} {"mean":>6s} {"std":>5s} {"min":>6s} {"max":>6s}')
+for name in sorted(differences):
+    values = differences[name]
+    deviation = statistics.stdev(values) if len(values) > 1 else 0.0
+    print(f'{name:32s} {len(values):9d} {statistics.mean(values):+6.1f} {deviation:5.1f} {min(values):+6.1f} {max(values):+6.1f}')
+everything = [value for values in differences.values() for value in values]
+if everything:
+    deviation = statistics.stdev(everything) if len(everything) > 1 else 0.0
+    print(f'{"all":32s} {len(everything):9d} {statistics.mean(everything):+6.1f} {deviation:5.1f} '
+          f'{min(everything):+6.1f} {max(everything):+6.1f}')
+if unpaired:
+    print(f'{unpaired} endpoints within the window are listed on one side only and left out')
