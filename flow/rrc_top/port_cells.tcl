@@ -1,4 +1,4 @@
-# det_llr_ port cells beside their pins
+# det_llr_ and scan_in port cells beside their pins
 # The flow buffers each input port before global placement, and the placer may
 # put that buffer anywhere on the line from the pin to its loads, since the
 # wire is as long either way. The det_llr_ buffers came 46 to 144 um from their
@@ -6,7 +6,8 @@
 # timing view gives each input pin its whole net as one lumped load, and the
 # driver outside is slower into it than into the resistive wire, so the view
 # read the det_llr_ hold 7.4 ps longer than flat timing at SS (run record
-# view_timing_02). Here each det_llr_ port whose only load is a buffer or an
+# view_timing_02), and single scan_in pins up to 9.1 ps (release 1.3). Here
+# each det_llr_ and scan_in port whose only load is a buffer or an
 # inverter gets that cell on the core's edge next to its pin, where the
 # detailed placer legalizes it. It runs after the clock tree is built and
 # balanced and before timing is repaired (post_cts.tcl): moved after global
@@ -18,7 +19,7 @@ set moved 0
 set far 0.0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} { continue }
-  if {![string match det_llr_* [$bterm getName]]} { continue }
+  if {![string match det_llr_* [$bterm getName]] && ![string match scan_in* [$bterm getName]]} { continue }
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
   set iterms [$net getITerms]
