@@ -31,12 +31,13 @@ export CLOCK_DELAY_ROUNDS = 8
 # Leads of the trial routes over the extraction of the routed top, in ps at SS
 # and FF: the mean register arrival of each tree on the trial routes less that
 # on the extraction (make clock-leads). Each is the mean of runs
-# clock_estimate_02 and _03, which read within 2.5 ps of each other. The routes
-# run about 15% longer than the detailed routes and give the clock nets as much
-# more capacitance, which tells most in the top's own register tree.
-export CLOCK_ROUTE_LEAD_REGISTERS = 36.3 13.1
-export CLOCK_ROUTE_LEAD_SLICES = 8.8 -0.6
-export CLOCK_ROUTE_LEAD_CFG = 3.5 -7.3
+# correlation_02 and _03, made with the fitted layer values of wire_rc.tcl. The
+# estimate still gives the clock nets 18% more capacitance than the extraction,
+# whose clock wires keep the wider spacing of their routing rule, and that
+# tells most in the top's own register tree.
+export CLOCK_ROUTE_LEAD_REGISTERS = 38.0 19.3
+export CLOCK_ROUTE_LEAD_SLICES = 5.3 -1.1
+export CLOCK_ROUTE_LEAD_CFG = 6.5 -3.7
 
 # Clock wires are estimated on M5, which has 19 ohm/um against the platform's
 # 51 for clock wires.
@@ -45,13 +46,17 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 # repair after the tree
 # Hold is repaired on trial routes, and must leave flat timing at FF with 5 ps
 # in hand. Of the endpoints repaired to within 7 ps of the margin, the worst
-# lost 8.1 and 6.8 ps from the last repair's routes to sign-off's extraction in
-# two readings (scan shift paths, make hold-margin, runs hold_margin_01 and
-# _02), so the margin is 5 + 8.1, rounded up. No slice port path lies that
-# near it. The clk inputs lost 2.9 ps at most there, and need no lead of their
-# own: with the slices balanced, flat timing's reference for them moves only a
-# few ps from the top's own (flat hold +11.3 ps at FF, own_checks_13).
-export HOLD_SLACK_MARGIN = 14
+# lost 4.8 and 2.3 ps from the last repair's routes to sign-off's extraction in
+# two readings with the fitted layer values (make hold-margin, runs
+# correlation_02 and _03), so the margin is 5 + 4.8, rounded up.
+export HOLD_SLACK_MARGIN = 10
+
+# Setup is repaired with a margin after the tree and after global routing. Of
+# the 661 endpoints within 100 ps of failing at SS, the extraction read
+# 2.3 ps better than the routes on average, with a spread of 9.3 ps, and
+# 21.2 ps worse at most but for two cfg_clk crossings (run correlation_02), so
+# the margin is 20.
+export TOP_SETUP_MARGIN = 20
 
 # The slice's output budgets are read from its constraints, and the top must
 # meet each with the budget record's 10 ps to spare (Slice port budgets). Paths

@@ -33,6 +33,7 @@ TOP_PNR = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 TOP_VIEW_FILES = $(foreach view,rrc_slice.lef rrc_slice_slow.lib rrc_slice_typical.lib rrc_slice_fast.lib rrc_slice.gds,\
   $(TOP_VIEWS)/$(view))
 TOP_STAMPS = $(TOP_BUILD)/stamps
+TOP_ORDERED_CHAINS = $(TOP_RESULTS)/scan_chains_ordered.json
 
 # content stamps
 # The same as in the root Makefile, for runs of this file alone.
@@ -117,7 +118,8 @@ top_clear = rm -f $(foreach stage,$(1),$(TOP_RESULTS)/$(stage)_*)
 TOP_PLACE_HOOKS = $(addprefix flow/rrc_top/,config.mk outline.py geometry.tcl dont_use.tcl pins.tcl slices.tcl \
   pdn.tcl scan_stitch.tcl place_repair.tcl wire_rc.tcl layer_rc.tcl) flow/scripts/scan_swap.tcl flow/scripts/spares.tcl \
   flow/spares.mk $(TOP_TOOL_SETTINGS)
-TOP_CTS_HOOKS = $(addprefix flow/rrc_top/,cts.mk clock_trunk.tcl clock_balance.tcl port_cells.tcl post_cts.tcl route_layers.tcl) \
+TOP_CTS_HOOKS = $(addprefix flow/rrc_top/,cts.mk clock_trunk.tcl clock_balance.tcl port_cells.tcl scan_order.tcl post_cts.tcl \
+  route_layers.tcl) \
   constraints/rrc_slice.func.sdc
 TOP_ROUTE_HOOKS = $(addprefix flow/rrc_top/,route.mk)
 
@@ -137,9 +139,13 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/place $(TOP
 # clock tree, with setup and hold repair at both corners
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
+# The setup margin goes to these two stages only, since the floorplan's setup
+# repair would take it too and move the placement.
+TOP_SETUP_MARGIN := $(shell sed -n "s/^export TOP_SETUP_MARGIN = //p" flow/rrc_top/cts.mk)
+
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 	$(call top_clear,4 5 6)
-	$(call top_flow,cts,do-cts)
+	$(call top_flow,cts,do-cts SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN))
 	@grep "^clk registers\|^slices\|^cfg_clk:\|^worst slack" $(TOP_BUILD)/flow_cts.log
 
 # global route, with repair on its parasitics
@@ -149,7 +155,7 @@ grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	$(call top_clear,5 6)
-	$(call top_flow,grt,do-5_1_grt)
+	$(call top_flow,grt,do-5_1_grt SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN))
 	@grep "GRT-9038\|GRT-0018\|FLW-0009" $(TOP_BUILD)/flow_grt.log | tail -3
 
 # detailed route and fill cells
