@@ -8,8 +8,8 @@ signoff:
 	$(MAKE) signoff-slice clock-latency-slice slvt-slice
 	$(MAKE) signoff-top
 	$(MAKE) own-checks SCAN_SLICE_NETLIST=$(SLICE_BUILD)/final.v SCAN_SLICE_CHAINS=$(SLICE_RESULTS)/scan_chains.json \
-	  SCAN_TOP_NETLIST=$(TOP_BUILD)/final.v SCAN_TOP_CHAINS=$(TOP_RESULTS)/scan_chains.json \
-	  TOP_FLOORPLAN_DEF=$(TOP_BUILD)/final.def TOP_FLOORPLAN_CHAINS=$(TOP_RESULTS)/scan_chains.json
+	  SCAN_TOP_NETLIST=$(TOP_BUILD)/final.v SCAN_TOP_CHAINS=$(TOP_ORDERED_CHAINS) \
+	  TOP_FLOORPLAN_DEF=$(TOP_BUILD)/final.def TOP_FLOORPLAN_CHAINS=$(TOP_ORDERED_CHAINS)
 
 # The top's extraction and the flat timing reports come from make signoff, so
 # the hand-off is gathered after it.

@@ -1,9 +1,15 @@
 source [file join [file dirname [info script]] clock_balance.tcl]
 
-# the det_llr_ port cells beside their pins, once the tree stands, so that
-# moving them does not change the tree (flow/rrc_top/port_cells.tcl)
+# the det_llr_ and scan_in port cells beside their pins, once the tree
+# stands, so that moving them does not change the tree (port_cells.tcl)
 global_route -start_incremental
 source [file join [file dirname [info script]] port_cells.tcl]
+
+# scan order along the tree
+# The placed netlist keeps the placement's chain record, so the new order goes
+# to a record of its own.
+set ::env(SCAN_RECORD) [file join $::env(RESULTS_DIR) scan_chains_ordered.json]
+source [file join [file dirname [info script]] scan_order.tcl]
 detailed_placement
 global_route -end_incremental -allow_congestion
 
