@@ -18,9 +18,11 @@ import argparse
 import collections
 import functools
 import glob
+import itertools
 import math
 import multiprocessing
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -62,6 +64,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--size", type=float, default=10.0, help="window size in um (10)")
     parser.add_argument("--jobs", type=int, default=1, help="windows read at once (1)")
+    parser.add_argument("--def", dest="def_file", help="the layout's DEF, to list the windows never drawn")
+    parser.add_argument("--lef", action="append", default=[], help="LEF with the sizes of the DEF's macros")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
@@ -96,9 +100,65 @@ def main():
     if grid is not None:
         total = grid[0] * grid[1]
         print(f"distinct windows of all draws: {len(seen)} of {total} ({100.0 * len(seen) / total:.1f}%)")
+    if args.def_file and grid is not None:
+        try:
+            list_missing(args.def_file, args.lef, grid, seen)
+        except (OSError, ValueError) as error:
+            print(f"cannot list the windows never drawn: {error}")
+            status = 1
     if status:
         print("DRC WINDOWS INCOMPLETE")
     return status
+
+
+def macro_sizes(lefs):
+    sizes = {}
+    for lef in lefs:
+        name = None
+        for line in open(lef):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def list_missing(def_file, lefs, grid, seen):
+    text = open(def_file).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise ValueError(f"{def_file}: no UNITS or DIEAREA")
+    scale = float(units[1])
+    left, bottom, right, top = (int(value) / scale for value in die.groups())
+    width = (right - left) / grid[0]
+    height = (top - bottom) / grid[1]
+    sizes = macro_sizes(lefs)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{def_file}: no COMPONENTS")
+    cells = collections.defaultdict(collections.Counter)
+    covers = collections.defaultdict(list)
+    pattern = r"^\s*- (\S+) (\S+)(?: \+ \w+)* \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)"
+    for name, master, x, y, orient in re.findall(pattern, section[1], re.M):
+        x, y = int(x) / scale, int(y) / scale
+        square = (int((x - left) // width), int((y - bottom) // height))
+        if master in sizes:
+            w, h = sizes[master] if orient in ("N", "S", "FN", "FS") else sizes[master][::-1]
+            for column in range(int((x - left) // width), int((x + w - left - 1e-6) // width) + 1):
+                for row in range(int((y - bottom) // height), int((y + h - bottom - 1e-6) // height) + 1):
+                    covers[(column, row)].append(name)
+        else:
+            kind = "tap" if master.startswith("TAP") else "fill" if master.startswith(("FILL", "DECAP")) else "logic"
+            cells[square][kind] += 1
+    missing = sorted(set(itertools.product(range(grid[0]), range(grid[1]))) - seen, key=lambda square: square[::-1])
+    print(f"windows never drawn: {len(missing)}")
+    for square in missing:
+        held = ", ".join(f"{count} {kind}" for kind, count in sorted(cells[square].items())) or "no cell origin"
+        macros = sorted(set(covers[square]))
+        under = f", under {', '.join(macros[:3])}{' and more' if len(macros) > 3 else ''}" if macros else ""
+        print(f"  column {square[0]} row {square[1]}: {held}{under}")
 
 
 if __name__ == "__main__":
