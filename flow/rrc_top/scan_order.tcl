@@ -49,7 +49,7 @@ namespace eval scan_order {
   }
 
   proc repeater {inst} {
-    expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] &&
+    expr {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] &&
       [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"}
   }
 
@@ -65,7 +65,7 @@ namespace eval scan_order {
       if {[is_port $from]} { return [list $from $inversions] }
       set inst [$from getInst]
       if {![repeater $inst]} { return [list $from $inversions] }
-      if {[string match INV* [[$inst getMaster] getName]]} { incr inversions }
+      if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} { incr inversions }
       set sink [$inst findITerm A]
     }
   }
