@@ -60,12 +60,13 @@ export TOP_SETUP_MARGIN = 20
 
 # The slice's output budgets are read from its constraints, and the top must
 # meet each with the budget record's 10 ps to spare (Slice port budgets). The
-# second repair reads each copy's allowance on the trial routes at FF,
-# corrected by the leads, and SLICE_BUDGET_LOSS is what the allowance loses
-# from there to flat timing on sign-off's extractions, at FF and at SS. With
-# 12 ps the build of commit b48e485 lost 13.5 ps at FF on the cmb_ outputs of
-# u_slice3 and 3.2 ps more at SS, and held them with 5.3 ps of the rule's 10
-# (make_signoff_22), so the loss is 12 + 10 - 5.3, rounded up.
+# slice views are up to 2.3 ps optimistic against flat timing (own_checks_13),
+# and paths from slice outputs lost at most 2.4 ps from the routes to the
+# extraction (hold_margin_01). The allowance also rests on the leads, whose
+# difference at FF read 14.5 ps on the first build of release 1.4 against the
+# 20.4 ps set, and that build held the cnt_ outputs of u_slice1 with 3.9 ps
+# instead of 10 (own_checks_17). SLICE_BUDGET_LOSS covers all three: 5 + 6.1,
+# rounded up.
 export SLICE_SDC = $(PROJECT_DIR)/constraints/rrc_slice.func.sdc
 export SLICE_BUDGET_RULE = 10
-export SLICE_BUDGET_LOSS = 17
+export SLICE_BUDGET_LOSS = 12
