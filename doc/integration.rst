@@ -3,7 +3,7 @@ Integration notes
 
 Giessenite-RRC is delivered as one hard block, rrc_top, which contains four placements of the hardened slice rrc_slice. The controller instantiates it once for each actuator. The block's ports, commands and registers are given in Interface and its design in Specification. The chip must provide the clocks, resets, budgets, test access and supply described below.
 
-The physical figures in these notes are read from the layouts, abstracts and chain records of release 1.3 (commit 362bdcc), which were signed off in runs slice_signoff_16 and top_signoff_16, and the routed clock, flat timing and view figures come from run own_checks_16 on the same layouts (run record release_1_3).
+The physical figures in these notes are read from the layouts, abstracts and chain records of release 1.4 (commit b48e485), which were signed off in runs slice_signoff_18 and top_signoff_18, and the routed clock, flat timing and view figures come from run own_checks_18 on the same layouts (run record release_1_4).
 
 Outline and pins
 ----------------
@@ -158,7 +158,7 @@ Clocks
 
 The block takes two clocks. clk (889 ps, 1.125 GHz) enters on the east edge and cfg_clk (1,778 ps) on the west edge. cfg_clk must be clk divided by two by a synchronous divider outside the block, with each rising edge of cfg_clk on a rising edge of clk, because the block times the two clocks together and has no synchronizer between them. The rising edges of clk and cfg_clk must reach the block pins within 30 ps of each other, in either order, at both corners. The block's constraints count on this skew and no more. The AXI4-Lite master must run on cfg_clk or on a clock of the same phase at the boundary.
 
-The port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin. The chip's clock tree must therefore deliver clk to the pin early by the mean arrival below, so that the block's registers line up with the chip's. The specification's limits are 595 ps of insertion from the block pin and 100 ps of skew. The routed figures of run own_checks_16, from each clock pin of the block, are:
+The port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin. The chip's clock tree must therefore deliver clk to the pin early by the mean arrival below, so that the block's registers line up with the chip's. The specification's limits are 595 ps of insertion from the block pin and 100 ps of skew. The routed figures of run own_checks_18, from each clock pin of the block, are:
 
 .. list-table::
    :header-rows: 1
@@ -167,19 +167,19 @@ The port budgets are counted from the mean clock arrival at the block's register
      - SS (ps)
      - FF (ps)
    * - clk, mean arrival at its 15,038 registers in the top and the slices
-     - 371.4
-     - 231.0
+     - 363.7
+     - 225.5
    * - clk, latest arrival (insertion)
-     - 386.9
-     - 247.7
+     - 376.2
+     - 240.6
    * - clk, skew over the same registers
-     - 31.8
-     - 28.2
+     - 27.0
+     - 27.0
    * - cfg_clk, mean arrival at its 122 registers
-     - 388.3
-     - 214.3
+     - 386.5
+     - 213.2
 
-The mean arrival at each slice copy's registers lies within 6.4 ps of the mean at the top's own clk registers at both corners (+2.6 to +6.4 ps at SS, -3.5 to -6.1 ps at FF), so one external delay serves every port group whichever level its registers are in (Specification, section 'Clock balance'). The cfg_clk tree lands 16.9 ps after the clk registers' mean at SS and 16.7 ps before it at FF, inside the 38 ps of hold uncertainty that the crossing carries.
+The mean arrival at each slice copy's registers lies within 8.3 ps of the mean at the top's own clk registers at both corners (-2.8 to -4.1 ps at SS, -7.1 to -8.3 ps at FF), so one external delay serves every port group whichever level its registers are in (Specification, section 'Clock balance'). The cfg_clk tree lands 22.8 ps after the clk registers' mean at SS and 12.3 ps before it at FF, inside the 38 ps of hold uncertainty that the crossing carries.
 
 Resets
 ------
@@ -273,7 +273,7 @@ The block has 21 scan chains on scan_in[20:0] and scan_out[20:0]. Chains 0 to 15
      - cfg_clk
      - 120
 
-The lengths are counted from the chain records of the signed-off layouts, 15,156 scan flops in all. The longest chains set a load or unload at 2,009 shift cycles. ASAP7's scan flops have only an inverted output, so each stage inverts the data it passes on. The chain records count one inversion per stage, and the inverters that the flow adds on a chain's wires, inside the slices and between the slices and the block pins, come in pairs. A chain of odd length therefore returns the complement of what was shifted in. The pattern generator must still take the order and polarity of each chain from the delivered netlist. The reset synchronizers and the macros are not in any chain. The spare flip-flops of both levels (Spare cells) are on no chain. Shift through all 21 chains of the routed netlists passed in run own_checks_16.
+The lengths are counted from the chain records of the signed-off layouts, 15,156 scan flops in all. The longest chains set a load or unload at 2,009 shift cycles. ASAP7's scan flops have only an inverted output, so each stage inverts the data it passes on. The slice's chain record counts one inversion per stage, and the inverters that the flow adds on a chain's wires, inside the slices and between the slices and the block pins, come in pairs. The top's chains are ordered again along the clock tree once it is built (Specification, section 'Modes and scan'), so the routed netlist's order differs from the placed netlist's, and their record counts the inverters on the wires too. A chain of odd length therefore returns the complement of what was shifted in. The pattern generator must still take the order and polarity of each chain from the delivered netlist. The reset synchronizers and the macros are not in any chain. The spare flip-flops of both levels (Spare cells) are on no chain. Shift through all 21 chains of the routed netlists passed in run own_checks_17.
 
 Power
 -----
@@ -459,16 +459,16 @@ In shift mode every port has 6,000 ps of the 10 ns period. A context other than 
      - as in Floorplan inside the block
    * - supply
      - M7 straps crossing the slice's M6 pins at x = 4.536 + 10.8k um (VDD) and 9.936 + 10.8k um (VSS) from its own left edge, and a drop of at most 0.75% inside the slice
-     - 0.55% VDD, 0.52% VSS (slice_signoff_16)
+     - 0.55% VDD, 0.52% VSS (slice_signoff_18)
    * - clock edge
      - at most 60 ps at the slice's clk pin at SS
-     - 33.0 to 35.1 ps at SS, 25.8 to 27.5 ps at FF (own_checks_16)
+     - 33.2 to 34.3 ps at SS, 25.9 to 27.6 ps at FF (own_checks_18)
    * - drive and load
      - inputs driven by a BUFx4_ASAP7_75t_R or a stronger cell, outputs loaded with at most 4 fF
      - not measured
    * - port timing
      - in each copy and group, a need no larger than the -max at SS and an allow no smaller than the -min at FF, from flat timing of the functional mode ('Slice port budgets', section 'Method')
-     - largest need 509.0 ps (``app_`` of u_slice2, -max 533.4), smallest allow -23.5 ps (``cmb_`` of u_slice3, -min -35), in run own_checks_16
+     - largest need 505.7 ps (``app_`` of u_slice0, -max 533.4), smallest allow -29.7 ps (``cmb_`` of u_slice3, -min -35, at SS), in run own_checks_18
    * - margins
      - 27 ps of setup and 8 ps of hold uncertainty, 5% derate on the cells and 10% on the SRAMs
      - the same in the top's constraints
@@ -490,7 +490,7 @@ The views have these limits:
 - The SRAM has a typical model only, which every corner's view uses with its 10% derate.
 - They hold only in a context that meets the budget set above.
 
-Flat timing across both levels, with the netlists and extractions of both, remains the reference, and it passed with +16.9 ps of setup and +11.3 ps of hold in run own_checks_16. An input delay refers to the clock pin of the register nearest the mean arrival over the registers of both levels, and since the slices are balanced to the top's own registers that register lies within a few ps of the one that the top's flow and sign-off take (run record flat_hold_01). The views are timed on the same extraction as sign-off's. On the router's own extraction, which gives the slice's nets about 6% more capacitance, they had been up to 5.5 ps optimistic on output hold (run Slice timing views against flat timing).
+Flat timing across both levels, with the netlists and extractions of both, remains the reference, and it passed with +32.8 ps of setup and +5.3 ps of hold in run own_checks_18. An input delay refers to the clock pin of the register nearest the mean arrival over the registers of both levels, and since the slices are balanced to the top's own registers that register lies within a few ps of the one that the top's flow and sign-off take (run record flat_hold_01). The views are timed on the same extraction as sign-off's. On the router's own extraction, which gives the slice's nets about 6% more capacitance, they had been up to 5.5 ps optimistic on output hold (run Slice timing views against flat timing).
 
 Two of the project's own checks compare the views with flat timing, in both modes at SS, TT and FF, and fail where a view is more than 5 ps optimistic in any port group. ``make model-timing`` times the slice's views through the same slice pins as flat timing, for every port group in each of the four placements. ``make model-timing-top`` times the block's views in a wrapper that holds one instance of the view, with each pin tied to a port of the block's name, against both levels timed flat, for every port group of the block. Both analyses of the block read its constraints with each port budget counted from the same fixed times, the clock arrivals at the reference register that the flat analysis picks (late for input setup and output hold, early for the others). The view has no clock path outside its pins, so the flat analysis leaves out the common path credit between that register and the port's own (see below). The table gives the largest difference of each view and corner, view minus flat slack over all port groups, and the group that gave it. A positive difference means that the view is optimistic.
 
@@ -503,34 +503,34 @@ Two of the project's own checks compare the views with flat timing, in both mode
      - Hold (ps)
    * - rrc_slice_slow
      - SS
-     - +0.8, ``seq_`` inputs of u_slice3
-     - +2.0, ``scan_`` outputs of u_slice3
+     - +0.8, ``pri_`` inputs of u_slice1
+     - +1.7, ``scan_`` outputs of u_slice2
    * - rrc_slice_typical
      - TT
-     - +0.9, ``seq_`` inputs of u_slice3
-     - +1.3, ``scan_`` outputs of u_slice3
+     - +1.1, ``scan_`` outputs of u_slice2
+     - +1.5, ``cmb_`` outputs of u_slice1
    * - rrc_slice_fast
      - FF
-     - +1.0, ``scan_`` outputs of u_slice0
-     - +1.1, ``cmb_`` outputs of u_slice3
+     - +2.4, ``scan_`` outputs of u_slice2
+     - +1.0, ``cmb_`` outputs of u_slice3
    * - rrc_top_slow
      - SS
-     - +0.2, ``dec_app_`` inputs
-     - +0.7, ``scan_`` inputs
+     - +0.9, ``scan_`` inputs
+     - +0.7, ``scan_`` outputs
    * - rrc_top_typical
      - TT
-     - +0.1, ``dec_app_`` inputs
-     - +0.8, ``scan_`` outputs
+     - +0.9, ``scan_`` inputs
+     - +1.0, ``scan_`` outputs
    * - rrc_top_fast
      - FF
-     - 0.0, ``det_prior_`` inputs
-     - +0.7, ``scan_`` inputs
+     - +1.4, ``scan_`` outputs
+     - +0.6, ``scan_`` outputs
 
-The figures are those of the functional mode in own_checks_16, on the layouts, sign-off extractions and views of release 1.3. Shift mode gave the same, except the block's fast view at +0.7 ps of setup on the ``scan_`` outputs. In release 1.2 the largest were +1.7 ps for the slice and +4.2 ps for the block (the ``det_llr_`` input hold at SS, run view_timing_r12_top).
+The figures are those of the functional mode in own_checks_18, on the layouts, sign-off extractions and views of release 1.4. Shift mode gave the same, except the block's fast view at +0.8 ps of setup on the ``scan_`` inputs. In release 1.3 the largest were +2.0 ps for the slice and +0.8 ps for the block (own_checks_16).
 
-The slice's view gives the top's clock net the slice's clock pin as one lumped load, so the clock reaches the view's pin about 1 to 2 ps later than the slice's first clock buffer flat. Inputs therefore read slightly optimistic for setup, outputs slightly optimistic for hold. Single pins can differ more than the worst path of their group. In own_checks_16 the slice's view was at most 2.2 ps optimistic on a single pin, the hold of u_slice2/cmb_data[13] at SS. A context that reuses the views should keep at least 4 ps of setup and hold margin on the slice's outputs, or time flat.
+The slice's view gives the top's clock net the slice's clock pin as one lumped load, so the clock reaches the view's pin about 1 to 2 ps later than the slice's first clock buffer flat. Inputs therefore read slightly optimistic for setup, outputs slightly optimistic for hold. Single pins can differ more than the worst path of their group. In own_checks_18 the slice's view was at most 2.6 ps optimistic on a single pin, the hold of u_slice0/cmb_data[15] at SS. A context that reuses the views should keep at least 4 ps of setup and hold margin on the slice's outputs, or time flat.
 
-The block's view gives each input pin the whole capacitance of its net as one lumped load. The driver that the block's constraints assume (BUFx4_ASAP7_75t_R) is slower into that load than into the resistive net flat, so a long net from a pin to its first cell reads optimistic for hold and pessimistic for setup. The ``det_llr_`` port cells, which stood 46 to 144 um from their pins and made that group's hold 4.2 ps optimistic in release 1.2 and 7.4 ps in one build of this release, are now placed at their pins (Specification, section 'Floorplan'), and the group reads -0.2 ps. The scan_in pins keep nets of about 70 um: their group reads within 0.7 ps, but single pins up to 9.1 ps optimistic on hold at SS, 7.0 ps at TT and 5.5 ps at FF (scan_in[14], own_checks_16). Chip integration should keep 10 ps of hold margin on the scan_in inputs when it times them through the view, or time flat. On every pin outside scan_in the block's view was at most 4.6 ps optimistic.
+The block's view gives each input pin the whole capacitance of its net as one lumped load. The driver that the block's constraints assume (BUFx4_ASAP7_75t_R) is slower into that load than into the resistive net flat, so a long net from a pin to its first cell reads optimistic for hold and pessimistic for setup. The ``det_llr_`` and scan_in port cells, which stood 46 to 144 um and 50 to 110 um from their pins and made single scan_in pins up to 9.1 ps optimistic on hold in release 1.3, are placed at their pins (Specification, section 'Floorplan'). In own_checks_18 no pin of the block's view was more than 2.2 ps optimistic (the setup of scan_out[10] at FF), and no scan_in pin was among the ten largest.
 
 With the block's own constraints the flat analysis credits the clock path that an output's register shares with the reference register, 13.2 to 41.6 ps at SS and 8.2 to 24.2 ps at FF over the output groups (run view_timing_r12_crpr). The view cannot carry that credit, so its outputs read pessimistic by as much against the block's own sign-off figures. Inputs get no such credit in either analysis.
 

@@ -377,7 +377,9 @@ Modes and scan
      - 10 ns (100 MHz)
      - 1
 
-The block is full scan. All registers except the reset synchronizer stages and the macros are scan flops. ASAP7's scan flops (SDFHx1 and larger) have only an inverted output, so each stage of a chain inverts the data it passes on. A chain stays within one clock domain and one level. A slice has four chains, stitched by location after a first placement, and the top brings them out to block ports unchanged, so the chains of the four slices are identical. The top adds four chains for its clk registers and one for its cfg_clk registers, which makes 4 x 4 + 4 + 1 = 21 chains, numbered as in Interface, section 'Block ports'. Clock gates are ICGx1_ASAP7_75t_R behind rrc_clock_gate, with SE on scan_en, so that all gated clocks run in shift. scan_en reaches the scan flops and clock gates through a buffer tree.
+The block is full scan. All registers except the reset synchronizer stages and the macros are scan flops. ASAP7's scan flops (SDFHx1 and larger) have only an inverted output, so each stage of a chain inverts the data it passes on. A chain stays within one clock domain and one level. A slice has four chains, stitched by location after a first placement, and the top brings them out to block ports unchanged, so the chains of the four slices are identical. The top adds four chains for its clk registers and one for its cfg_clk registers, which makes 4 x 4 + 4 + 1 = 21 chains, numbered as in Interface, section 'Block ports'.
+
+The top's chains are stitched by location after a first placement and ordered again once the clock tree is built, because a step between flops on different leaves of the tree crosses their skew and needs hold buffers. Each chain keeps its scan_in and scan_out pins and its first and last flop. The other flops of a domain are walked along the tree, one subtree and one leaf at a time, with a nearest-neighbour walk inside each leaf. The next leaf is the nearest, with the hold that the step would cost counted as 20 um of wire per ps. The walk is then cut into chains whose lengths differ by at most one flop, and a new wire longer than 60 um gets a buffer. In release 1.4 the four clk chains hold 2,009 flops each and the cfg_clk chain 120, and 495 of the steps between flops change leaf, against 1,646 in the order after placement. The ordered chains are recorded beside the routed netlist (scan_chains_ordered.json), and the placed netlist keeps the order of its own record. The slice's chains keep the order of their stitch. Clock gates are ICGx1_ASAP7_75t_R behind rrc_clock_gate, with SE on scan_en, so that all gated clocks run in shift. scan_en reaches the scan flops and clock gates through a buffer tree.
 
 Floorplan
 ---------
@@ -438,7 +440,7 @@ The channel between upper and lower slices is 6.48 um wide and the spine 21.6 um
    * - spine
      - spine pipeline stages, sequencer, weight update, register file
 
-The flow puts a buffer on each input port before placement, and the placer may leave it anywhere between the pin and its loads. The block's timing views model each input pin with its whole net as one load, which reads hold optimistic when that net is long. The ``det_llr_`` buffers, which the placer had left 46 to 144 um from their pins, are therefore moved to their pins once the clock tree is built and balanced, before timing is repaired, so that the tree keeps its placement. The other groups' buffers lie a median of 2 to 4 um from their pins, and the scan_in buffers, a median of 70 um off, read within 2 ps in the views.
+The flow puts a buffer on each input port before placement, and the placer may leave it anywhere between the pin and its loads. The block's timing views model each input pin with its whole net as one load, which reads hold optimistic when that net is long. The ``det_llr_`` and scan_in buffers, which the placer had left 46 to 144 um and 50 to 110 um from their pins, are therefore moved to their pins once the clock tree is built and balanced, before timing is repaired, so that the tree keeps its placement. The other groups' buffers lie a median of 2 to 4 um from their pins.
 
 Spare cells
 ~~~~~~~~~~~
@@ -621,9 +623,16 @@ The mean clock arrival at the registers of each slice copy must lie within 10 ps
 
 The slice's own build measures its insertion delay, the mean, earliest and latest register arrival after its clock pin, at SS and FF for pin slews of 20 and 40 ps (make handoff-slice, clock_insertion.txt). The top reads that file and takes the slice's insertion at the slew that its own tree gives each slice pin, so that no figure of the slice is set by hand. A new measurement redoes the top's clock stage, and make signoff fails when the routed top was balanced on a figure more than 3 ps from the routed slice's.
 
-The delay cells are chosen from measured delays. Each candidate cell (BUFx2 and HB1 in RVT and LVT, HB2 and HB3 in LVT, HB4 in both) is inserted once in front of the branch's loads and once at the head of a chain, and its delay at both corners is read. The chain is the set of at most eight cells whose delays bring the worse of the two corners nearest the target, fewest cells first. Once inserted, the chain is corrected on measured arrivals a cell at a time: each cell is tried as every other candidate and taken out, and each candidate is tried at the head, until no change brings the worse corner nearer. The cells' delays scale from SS to FF by 0.45 to 0.55, less than the top's register tree at about 0.63, so a branch that needs much delay cannot meet both corners. The slice branch needs about 40 ps and lands within about 6 ps at both: in release 1.3 the four copies' means lie +2.6 to +6.4 ps from the top's own at SS and -3.5 to -6.1 ps at FF (own_checks_16). The cfg_clk tree needs about 290 ps and lands 16.9 ps late at SS and 16.7 ps early at FF, which its crossing paths' 38 ps of hold uncertainty cover.
+The delay cells are chosen from measured delays. Each candidate cell (BUFx2 and HB1 in RVT and LVT, HB2 and HB3 in LVT, HB4 in both) is inserted once in front of the branch's loads and once at the head of a chain, and its delay at both corners is read. The chain is the set of at most eight cells whose delays bring the worse of the two corners nearest the target, fewest cells first. Once inserted, the chain is corrected on measured arrivals a cell at a time: each cell is tried as every other candidate and taken out, and each candidate is tried at the head, until no change brings the worse corner nearer. The cells' delays scale from SS to FF by 0.45 to 0.55, less than the top's register tree at about 0.63, so a branch that needs much delay cannot meet both corners. The slice branch needs about 40 ps and lands within about 6 ps at both: in release 1.4 the four copies' means lie -2.8 to -4.1 ps from the top's own at SS and -7.1 to -8.3 ps at FF (own_checks_18). The cfg_clk tree needs about 290 ps and lands 22.8 ps late at SS and 12.3 ps early at FF, which its crossing paths' 38 ps of hold uncertainty cover.
 
-Arrivals are read without derates on the wires of a trial global route, the slow corner as the late arrival and the fast corner as the early one. Those routes give the clock nets about a fifth more capacitance than the extraction (37.6 against 31.3 fF on the first net under the register tap in release 1.2), and put the top's register tree 34 ps late at SS and 12 ps late at FF against sign-off's extraction of the routed top. Each tree's mean is therefore taken less a lead of its own at each corner (CLOCK_ROUTE_LEAD_REGISTERS, _SLICES and _CFG). The leads are measured on a routed top by make clock-leads, and the settings name the run that gave them.
+Arrivals are read without derates on the wires of a trial global route, the slow corner as the late arrival and the fast corner as the early one. The estimate on those routes takes layer values fitted to sign-off's extraction (section 'Timing repair'), which bring the signal nets within 1% of it, but it still gives the clock nets 18% more capacitance, because the extraction sees the wider spacing of the clock routing rule. It puts the top's register tree about 38 ps late at SS and 19 ps late at FF against sign-off's extraction of the routed top. Each tree's mean is therefore taken less a lead of its own at each corner (CLOCK_ROUTE_LEAD_REGISTERS, _SLICES and _CFG). The leads are measured on a routed top by make clock-leads, and the settings name the runs that gave them.
+
+Timing repair
+~~~~~~~~~~~~~
+
+The top's timing is repaired after the clock tree and again after global routing, on parasitics estimated from the global routes. Those routes are as long as the detailed routes that replace them, layer by layer within about 15% and in total within 0.5%. The router's own length report adds one gcell to every wire, which made them look 15% longer. The platform's layer values gave the estimate 10% more capacitance and 7% more resistance than sign-off's extraction on signal nets and 31% more capacitance on clock nets, because the estimate prices a crowded wire higher than the extraction does. The top therefore takes layer values fitted net by net to sign-off's extraction of release 1.3 (make route-correlation, flow/rrc_top/wire_rc.tcl). They are set after the wire values of placement, so that placement keeps its estimate.
+
+Hold is repaired with a margin of 10 ps, and setup with a margin of 20 ps. Each is set from the difference, endpoint by endpoint, between the last repair's estimate and sign-off's extraction of a routed top (make hold-margin and make setup-margin). The hold margin is the 5 ps that flat hold must keep at FF plus the most that an endpoint repaired to within 7 ps of the margin lost (4.8 ps). The setup margin covers the spread of that difference at SS, where the extraction read up to 21 ps worse than the estimate on endpoints within 100 ps of failing. Both margins apply to the two repairs only, since the floorplan's setup repair would otherwise move the placement.
 
 Budgets
 -------
