@@ -194,3 +194,67 @@ slice_drc_seed_15,rrc_slice,3051fcd,"sign-off drc with seed 2 on release 1.3 (pa
 slice_drc_seed_16,rrc_slice,3051fcd,"sign-off drc with seed 3 on release 1.3 (pass; 40 of 198 windows, 14 new)",,,,,0,,,release_1_3.rst
 slice_drc_seed_17,rrc_slice,3051fcd,"sign-off drc with seed 4 on release 1.3 (pass; 40 of 198 windows, 10 new; 81 distinct windows in seeds 1 to 4)",,,,,0,,,release_1_3.rst
 ci_08,both,3051fcd,".ci/run on a clean clone of commit b01ae04 with CI=true and an empty HOME: pass (270 s)",,,,,,,,release_1_3.rst
+route_correlation_01,rrc_top,3051fcd,"make route-correlation on release 1.3 with the platform's layer values: trial routes 361,522 um from gcell centre to centre against 362,161 um routed (0.998); estimate over extraction 1.102 (signal C) 1.073 (signal R) 1.309 (clock C)",,,,,,,,release_1_4.rst
+hold_margin_03,rrc_top,3051fcd,"make hold-margin on release 1.3 with the class table, window 60 ps: decoder inputs read +11.2 ps optimistic on average on the routes",,,,,,,,release_1_4.rst
+setup_margin_03,rrc_top,3051fcd,"make setup-margin on release 1.3 with the class table: routes 14.0 ps pessimistic on average, +8.7 ps optimistic at most",,,,,,,,release_1_4.rst
+input_branch_01,rrc_top,3051fcd,"release 1.3 placement from the tree on, the APP entries' clock gates on a branch of their own 20/25 ps (SS/FF) ahead of the registers: decoder class 952 to 893 cells, app_sent paths 13 to 668; not kept",,,,,,,,release_1_4.rst
+input_branch_02,rrc_top,3051fcd,"the same with the branch at the registers' mean: app_sent paths 596 hold cells; not kept",,,,,,,,release_1_4.rst
+correlation_02,rrc_top,3051fcd,"release 1.3 placement from the tree on with the fitted layer values: signal C 1.006 of the extraction, clock C 1.181; leads 39.3/19.9 (registers), hold loss near the margin 4.8 ps; 661 setup endpoints within 100 ps, mean -2.3 ps, std 9.3 ps",,,,,,,,release_1_4.rst
+correlation_03,rrc_top,3051fcd,"the same with the scan order, 10 ps hold and 20 ps setup margin: leads 36.7/18.7 (registers), hold loss near the margin 2.3 ps",,,,,,,,release_1_4.rst
+lead_latency_01,rrc_top,3051fcd,"the same with the slice clock pins held at their arrival moved by the leads' difference during the repairs: 309 registers short of the output budgets, 1,492 cells in the second repair; not kept",,,,,,,,release_1_4.rst
+correlation_04,rrc_top,3051fcd,"release 1.3 placement with the flow of f882b74: 2,674 HB cells, setup on the extraction +24.8 ps",24.8,,10.8,,,,,release_1_4.rst
+scan_order_01,rrc_top,3051fcd,"scan order on release 1.3's tree alone: leaf-to-leaf steps 1,728 to 512, shift hold at FF -14.4 to +4.4 ps, 43 hold cells for the shift paths against 357; shift test of 21 chains passed; slice: 116 hold cells on shift paths",,,,,,,,release_1_4.rst
+make_signoff_21,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit 2ff09b4: slice SIGNOFF PASS, top failed only the record check (setup +54.4 ps against the recorded +19.7 ps)",54.4,0,10.7,,0,4401.4,,release_1_4.rst
+own_checks_17,both,3051fcd,"own checks on make_signoff_21's build, by hand: every check passed; cnt_ outputs of u_slice1 covered by 3.9 ps of the budget rule's 10",32.8,,7.5,,,,,release_1_4.rst
+slice_record_17,rrc_slice,3051fcd,"signoff run --record on make_signoff_21's build: SIGNOFF PASS",34.1,0,7.9,,0,1391.3,,release_1_4.rst
+top_record_17,rrc_top,3051fcd,"signoff run --record on make_signoff_21's build: SIGNOFF PASS, runs/signoff.csv renewed (b48e485)",54.4,0,10.7,,0,4401.4,,release_1_4.rst
+make_signoff_22,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit b48e485 (release 1.4) from an empty build folder: both levels SIGNOFF PASS, every own check passed; 32.1 minutes",59.6,0,8.9,,0,4408.6,,release_1_4.rst
+slice_signoff_18,rrc_slice,3051fcd,"sign-off in make_signoff_22: SIGNOFF PASS, 29 passed; DEF byte for byte that of release 1.3",34.1,0,7.9,,0,1391.3,,release_1_4.rst
+top_signoff_18,rrc_top,3051fcd,"sign-off in make_signoff_22: SIGNOFF PASS, 30 passed",59.6,0,8.9,34,0,4408.6,,release_1_4.rst
+own_checks_18,both,3051fcd,"own checks of make_signoff_22: every check passed; flat setup +32.8 ps SS, flat hold +5.3 ps FF, skew 27.0 ps, slice copies within 8.3 ps of the top's registers",32.8,,5.3,,,,,release_1_4.rst
+hold_classes_r14,rrc_top,3051fcd,"make hold-classes on make_signoff_22's build: 2,148 HB cells by class",,,,,,,,release_1_4.rst
+correlation_05,rrc_top,3051fcd,"make clock-leads, hold-margin, setup-margin and route-correlation on make_signoff_22's build: signal C 1.011 of the extraction, clock C 1.188; hold loss near the margin 3.5 ps",,,,,,,,release_1_4.rst
+stamps_copy_01,both,3051fcd,"make_signoff_22's rrc_slice and rrc_top folders copied into a fresh clone of b48e485: make -n of route, handoff and spare targets lists no stage",,,,,,,,release_1_4.rst
+make_signoff_23,both,3051fcd,"make signoff on a clean clone of e9cfe2b (SLICE_BUDGET_LOSS 17 ps): clock tree check failed (u_slice1 -10.2 ps at FF), flat hold +0.8 ps at FF; not released",59.8,0,6.7,,0,4410.1,,release_1_4.rst
+ci_09,both,3051fcd,".ci/run on a clean clone of commit b48e485 with CI=true and an empty HOME: pass (317 s)",,,,,,,,release_1_4.rst
+slice_drc_seed_18,rrc_slice,3051fcd,"sign-off drc with seed 5 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 8 new; 1031 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_19,rrc_slice,3051fcd,"sign-off drc with seed 6 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 10 new; 1005 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_20,rrc_slice,3051fcd,"sign-off drc with seed 7 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 8 new; 940 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_21,rrc_slice,3051fcd,"sign-off drc with seed 8 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 6 new; 922 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_22,rrc_slice,3051fcd,"sign-off drc with seed 9 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 4 new; 1037 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_23,rrc_slice,3051fcd,"sign-off drc with seed 10 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 4 new; 959 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_24,rrc_slice,3051fcd,"sign-off drc with seed 11 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 5 new; 946 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_25,rrc_slice,3051fcd,"sign-off drc with seed 12 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 6 new; 981 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_26,rrc_slice,3051fcd,"sign-off drc with seed 13 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 3 new; 969 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_27,rrc_slice,3051fcd,"sign-off drc with seed 14 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 2 new; 927 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_28,rrc_slice,3051fcd,"sign-off drc with seed 15 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 0 new; 1016 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_29,rrc_slice,3051fcd,"sign-off drc with seed 16 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 3 new; 946 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_30,rrc_slice,3051fcd,"sign-off drc with seed 17 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 6 new; 868 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_31,rrc_slice,3051fcd,"sign-off drc with seed 18 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 3 new; 871 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_32,rrc_slice,3051fcd,"sign-off drc with seed 19 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 3 new; 863 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_33,rrc_slice,3051fcd,"sign-off drc with seed 20 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 1 new; 862 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_34,rrc_slice,3051fcd,"sign-off drc with seed 21 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 0 new; 850 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_35,rrc_slice,3051fcd,"sign-off drc with seed 22 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 2 new; 945 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_36,rrc_slice,3051fcd,"sign-off drc with seed 23 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 2 new; 946 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_37,rrc_slice,3051fcd,"sign-off drc with seed 24 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 2 new; 892 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_38,rrc_slice,3051fcd,"sign-off drc with seed 25 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 0 new; 1041 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_39,rrc_slice,3051fcd,"sign-off drc with seed 26 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 3 new; 989 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_40,rrc_slice,3051fcd,"sign-off drc with seed 27 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 2 new; 1009 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_41,rrc_slice,3051fcd,"sign-off drc with seed 28 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 3 new; 1042 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_42,rrc_slice,3051fcd,"sign-off drc with seed 29 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 1 new; 1050 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_43,rrc_slice,3051fcd,"sign-off drc with seed 30 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 2 new; 989 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_44,rrc_slice,3051fcd,"sign-off drc with seed 31 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 1 new; 1064 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_45,rrc_slice,3051fcd,"sign-off drc with seed 32 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 1 new; 1028 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_46,rrc_slice,3051fcd,"sign-off drc with seed 33 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 1 new; 1070 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_47,rrc_slice,3051fcd,"sign-off drc with seed 34 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 0 new; 1103 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_48,rrc_slice,3051fcd,"sign-off drc with seed 35 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 1 new; 1032 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_49,rrc_slice,3051fcd,"sign-off drc with seed 36 on the slice GDS of release 1.3, whose geometry is that of release 1.4 (pass; 40 of 198 windows, 0 new; 976 s)",,,,,0,,,release_1_4.rst
+slvt_top_02,rrc_top,3051fcd,"scripts/check_vt_share.py on the routed DEF of make_signoff_22: 21657 logic cells (L 2396, R 19261), SL 0.0%",,,,,,,,release_1_4.rst
+drc_seed_21,rrc_top,3051fcd,"sign-off drc with seed 2 on release 1.4 (pass; 192 of 960 windows; 2313 s)",,,,,0,,,release_1_4.rst
+drc_seed_22,rrc_top,3051fcd,"sign-off drc with seed 3 on release 1.4 (pass; 192 of 960 windows; 1771 s)",,,,,0,,,release_1_4.rst
+drc_seed_23,rrc_top,3051fcd,"sign-off drc with seed 4 on release 1.4 (pass; 192 of 960 windows; 1843 s)",,,,,0,,,release_1_4.rst
+drc_seed_24,rrc_top,3051fcd,"sign-off drc with seed 5 on release 1.4 (pass; 192 of 960 windows; 1843 s)",,,,,0,,,release_1_4.rst
+drc_seed_25,rrc_top,3051fcd,"sign-off drc with seed 6 on release 1.4 (pass; 192 of 960 windows; 1921 s)",,,,,0,,,release_1_4.rst
+drc_seed_26,rrc_top,3051fcd,"sign-off drc with seed 7 on release 1.4 (pass; 192 of 960 windows; 1926 s)",,,,,0,,,release_1_4.rst
+drc_seed_27,rrc_top,3051fcd,"sign-off drc with seed 8 on release 1.4 (pass; 192 of 960 windows; 1828 s)",,,,,0,,,release_1_4.rst
+drc_seed_28,rrc_top,3051fcd,"sign-off drc with seed 9 on release 1.4 (pass; 192 of 960 windows; 1820 s)",,,,,0,,,release_1_4.rst
