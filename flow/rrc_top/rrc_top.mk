@@ -159,10 +159,74 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	@grep "GRT-9038\|GRT-0018\|FLW-0009" $(TOP_BUILD)/flow_grt.log | tail -3
 
 # detailed route and fill cells
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(call top_clear,5_2 5_3 5_route 6)
-	$(call top_flow,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call top_clear,5_2 5_3 5_4 5_route 6)
+	$(call top_flow,route,do-5_2_route do-5_3_fillcell do-5_route.sdc)
 	@grep "DRT-0199" $(TOP_BUILD)/flow_route.log | tail -1
+
+# slice output budgets on the routed top
+# Flat timing of the routed top and its slices, one corner a session, reads
+# each copy's output budgets as the budget check of make budgets-top does, and
+# the paths still short of them get a hold repair on the top's extraction
+# (budget_eco.tcl). The budgets are read again after each of two rounds, and
+# the stage fails if a path is still short. A round with no short path leaves
+# the database as it is.
+TOP_BUDGET = $(abspath $(TOP_BUILD))/budget
+TOP_BUDGET_HOOKS = flow/rrc_top/budget_measure.tcl flow/rrc_top/budget_eco.tcl flow/scripts/extract.tcl \
+  flow/scripts/export.tcl constraints/rrc_slice.func.sdc
+SLICE_BUDGET_RULE := $(shell sed -n "s/^export SLICE_BUDGET_RULE = //p" flow/rrc_top/cts.mk)
+# The new cells' nets are estimated until they are routed, and the next reading
+# decides whether another round is needed.
+SLICE_BUDGET_ECO_LOSS = 2
+# the smallest ratio of FF to SS delay of the platform's hold cells and BUFx2
+# (budget_eco.tcl)
+FF_SS_DELAY_RATIO = 0.56
+TOP_BUDGET_SLICE = $(TOP_SLICE_DIR)/final.v $(TOP_SLICE_DIR)/views/rrc_slice.spef
+TOP_BUDGET_LEFS = $(TOP_LAYOUT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_LEF)
+top_budget_libs = $(call top_libs,$(top_corner_$(1)),RVT LVT SLVT) $(SRAM_LIB)
+
+$(TOP_STAMPS)/budget: FORCE
+	+@$(call content_stamp,$(TOP_BUDGET_HOOKS) $(TOP_BUDGET_SLICE),$(SLICE_BUDGET_ECO_LOSS) $(FF_SS_DELAY_RATIO))
+
+# $(1): database in the results folder, $(2): label; true if a path is short
+define top_budget_measure
+	DESIGN_ODB=$(TOP_RESULTS)/$(1) OUT=$(TOP_BUDGET)/$(2) $(TOP_PNR) flow/scripts/export.tcl \
+	  > $(TOP_BUDGET)/$(2).export.log 2>&1 || { tail -20 $(TOP_BUDGET)/$(2).export.log; exit 1; }
+	DEF=$(TOP_BUDGET)/$(2).def LEFS="$(TOP_LAYOUT_LEFS) $(TOP_VIEWS)/rrc_slice.lef" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  OUT=$(TOP_BUDGET)/$(2).spef openroad -no_init -exit flow/scripts/extract.tcl > $(TOP_BUDGET)/$(2).extract.log 2>&1 \
+	  || { tail -20 $(TOP_BUDGET)/$(2).extract.log; exit 1; }
+	$(foreach corner,slow fast,LEFS="$(TOP_BUDGET_LEFS)" LIBS="$(call top_budget_libs,$(corner))" \
+	  TOP_NETLIST=$(TOP_BUDGET)/$(2).v SLICE_NETLIST=$(abspath $(TOP_SLICE_DIR))/final.v \
+	  TOP_SPEF=$(TOP_BUDGET)/$(2).spef SLICE_SPEF=$(abspath $(TOP_SLICE_DIR))/views/rrc_slice.spef \
+	  SDC=$(abspath $(TOP_SDC)) CORNER_NAME=$(corner) SLICE_SDC=$(abspath constraints/rrc_slice.func.sdc) \
+	  SLICE_BUDGET_RULE=$(SLICE_BUDGET_RULE) SLICE_BUDGET_LOSS=$(SLICE_BUDGET_ECO_LOSS) OUT=$(TOP_BUDGET)/$(2)_$(corner).txt \
+	  $(TOP_PNR) flow/rrc_top/budget_measure.tcl > $(TOP_BUDGET)/$(2)_$(corner).log 2>&1 \
+	  || { tail -20 $(TOP_BUDGET)/$(2)_$(corner).log; exit 1; };)
+	grep -h "^allow\|^short\|^untimed" $(TOP_BUDGET)/$(2)_slow.txt $(TOP_BUDGET)/$(2)_fast.txt
+endef
+
+# $(1): round, $(2): database in, $(3): database out, $(4): label of the reading
+define top_budget_round
+	$(call top_flow,budget_$(1),run RUN_SCRIPT=$(abspath flow/rrc_top/budget_eco.tcl) TOP_SDC=$(abspath $(TOP_SDC)) \
+	  BUDGET_IN=$(2) BUDGET_OUT=$(3) BUDGET_SPEF=$(TOP_BUDGET)/$(4).spef FF_SS_DELAY_RATIO=$(FF_SS_DELAY_RATIO) \
+	  BUDGET_MEASURES="$(TOP_BUDGET)/$(4)_slow.txt $(TOP_BUDGET)/$(4)_fast.txt")
+	@grep "paths short\|cells added\|DRT-0199" $(TOP_BUILD)/flow_budget_$(1).log | tail -3
+endef
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/budget $(TOP_BUDGET_SLICE)
+	$(call top_clear,5_4 6)
+	rm -f $@
+	rm -rf $(TOP_BUDGET)
+	mkdir -p $(TOP_BUDGET)
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_budget_0.odb
+	$(call top_budget_measure,5_4_budget_0.odb,reading_0)
+	$(call top_budget_round,1,5_4_budget_0.odb,5_4_budget_1.odb,reading_0)
+	$(call top_budget_measure,5_4_budget_1.odb,reading_1)
+	$(call top_budget_round,2,5_4_budget_1.odb,5_4_budget_2.odb,reading_1)
+	$(call top_budget_measure,5_4_budget_2.odb,reading_2)
+	@! grep -h "^short" $(TOP_BUDGET)/reading_2_slow.txt $(TOP_BUDGET)/reading_2_fast.txt \
+	  || { echo "slice output budgets still short after two rounds"; exit 1; }
+	cp $(TOP_RESULTS)/5_4_budget_2.odb $@
 
 # final database, parasitics and the GDS with the slice's merged in
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
