@@ -8,11 +8,31 @@ CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 CHECK_MACRO_MODEL = models/fakeram_256x64.sv
 CHECK_PNR = env -u FLOW_SCAN_FREE $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
+.PHONY: budget-coverage budget-coverage-bad
 .PHONY: own-checks check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top \
   flat-timing clock-tree
 
 own-checks: check-top-floorplan scan-shift-slice scan-shift-top x-reset x-reset-slice x-reset-top flat-timing clock-tree \
-  check-slice-clock check-slice-clock-bad budgets-top model-timing model-timing-top model-timing-bad check-sram-pads-bad check-spares check-spares-bad
+  check-slice-clock check-slice-clock-bad budgets-top budget-coverage budget-coverage-bad model-timing model-timing-top model-timing-bad check-sram-pads-bad check-spares check-spares-bad
+
+# slice port budgets against the budget record's rule
+# Each group's -max and -min as the slice's constraints give them: 60% of the
+# 889 ps period, and 580 and -35 ps for the cmb_ outputs. Every copy must
+# cover each by SLICE_BUDGET_RULE on flat timing (make budgets-top). The bad
+# case asks for 1000 ps, which no cell has, and must fail.
+SLICE_BUDGET_RULE ?= $(shell sed -n "s/^export SLICE_BUDGET_RULE = //p" flow/rrc_top/cts.mk)
+SLICE_BUDGET_GROUPS = seq_:input:533.4:0 app_:input:533.4:0 cap_:input:533.4:0 pri_:input:533.4:0 \
+  wgt_:input:533.4:0 pri_:output:533.4:0 cmb_:output:580:-35 cnt_:output:533.4:0
+budget_coverage = $(PYTHON) scripts/budget_coverage.py --budget $(SLICE_BUDGET_GROUPS) --build flat=$(FLAT_DIR) --fail
+
+budget-coverage: budgets-top
+	$(budget_coverage) --rule $(SLICE_BUDGET_RULE) > $(FLAT_DIR)/budget_coverage.rst
+
+budget-coverage-bad: budgets-top
+	if $(budget_coverage) --rule 1000 > /dev/null 2> $(FLAT_DIR)/budget_coverage_bad.log; then \
+	  echo "BUDGET COVERAGE BAD CASE FAIL: a rule of 1000 ps passed"; exit 1; fi
+	grep -q "^BUDGET COVERAGE FAIL" $(FLAT_DIR)/budget_coverage_bad.log
+	@echo "BUDGET COVERAGE BAD CASE PASS"
 
 # top floorplan
 TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/placed.def

@@ -47,6 +47,8 @@ parser.add_argument('--budget', nargs='+', required=True, metavar='GROUP:DIRECTI
 parser.add_argument('--build', nargs='+', required=True, metavar='LABEL=FOLDER',
                     help='folders of budgets_slow.rpt and budgets_fast.rpt, one column pair each')
 parser.add_argument('--rule', type=float, default=10.0)
+parser.add_argument('--fail', action='store_true',
+                    help='exit 1 if a cell of the last build is under the rule, as a check')
 args = parser.parse_args()
 limits = budgets(args.budget)
 builds = []
@@ -81,3 +83,8 @@ for key in keys:
 print()
 for line in short:
     print(f'under the {args.rule:g} ps rule: {line}', file=sys.stderr)
+if args.fail:
+    last = [line for line in short if line.startswith(f'{builds[-1][0]} ')]
+    if last:
+        sys.exit(f'BUDGET COVERAGE FAIL: {len(last)} of {len(keys) * 2} cells under the {args.rule:g} ps rule')
+    print(f'BUDGET COVERAGE PASS: {len(keys) * 2} cells, each covered by {args.rule:g} ps or more', file=sys.stderr)
