@@ -140,7 +140,11 @@ foreach net [dict values $nets] {
 }
 puts "slice output budgets: [llength $changed] cells added or changed, [dict size $nets] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname $::env(BUDGET_OUT)]_drc.rpt -verbose 1
+set report $::env(REPORTS_DIR)/[file rootname $::env(BUDGET_OUT)]_drc.rpt
+detailed_route -output_drc $report -verbose 1
+if {![file exists $report] || [file size $report] > 0} {
+  utl::error FLW 978 "the router left violations or wrote no report: $report"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
