@@ -36,7 +36,8 @@ budget-coverage-bad: budgets-top
 
 # top floorplan
 TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/placed.def
-TOP_SLICE_LEF ?= $(TOP_BUILD)/slice/rrc_slice.lef
+# the same path as the rule that copies it (rrc_top.mk), so that make knows how to make it
+TOP_SLICE_LEF ?= $(TOP_VIEWS)/rrc_slice.lef
 
 TOP_FLOORPLAN_CHAINS ?= $(TOP_BUILD)/scan_chains.json
 
