@@ -205,6 +205,10 @@ define top_budget_measure
 	grep -h "^allow\|^short\|^untimed" $(TOP_BUDGET)/$(2)_slow.txt $(TOP_BUDGET)/$(2)_fast.txt
 endef
 
+# $(1): label of a reading; fails if a path is short in it
+top_budget_check = ! grep -h "^short" $(TOP_BUDGET)/$(1)_slow.txt $(TOP_BUDGET)/$(1)_fast.txt \
+  || { echo "slice output budgets short in $(1)"; exit 1; }
+
 # $(1): round, $(2): database in, $(3): database out, $(4): label of the reading
 define top_budget_round
 	$(call top_flow,budget_$(1),run RUN_SCRIPT=$(abspath flow/rrc_top/budget_eco.tcl) TOP_SDC=$(abspath $(TOP_SDC)) \
@@ -224,9 +228,21 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/budget
 	$(call top_budget_measure,5_4_budget_1.odb,reading_1)
 	$(call top_budget_round,2,5_4_budget_1.odb,5_4_budget_2.odb,reading_1)
 	$(call top_budget_measure,5_4_budget_2.odb,reading_2)
-	@! grep -h "^short" $(TOP_BUDGET)/reading_2_slow.txt $(TOP_BUDGET)/reading_2_fast.txt \
-	  || { echo "slice output budgets still short after two rounds"; exit 1; }
+	@$(call top_budget_check,reading_2)
 	cp $(TOP_RESULTS)/5_4_budget_2.odb $@
+
+# The stage's last check must fail on a reading that is short, such as the
+# first reading of a layout that the stage had to repair.
+.PHONY: check-budget-stage-bad
+check-budget-stage-bad:
+	@test -f $(TOP_BUDGET)/reading_0_slow.txt -a -f $(TOP_BUDGET)/reading_0_fast.txt \
+	  || { echo "BUDGET STAGE BAD CASE FAIL: no first reading in $(TOP_BUDGET)"; exit 1; }
+	@grep -q "^short" $(TOP_BUDGET)/reading_0_slow.txt $(TOP_BUDGET)/reading_0_fast.txt \
+	  || { echo "BUDGET STAGE BAD CASE FAIL: the first reading has no short path to judge"; exit 1; }
+	@if ( $(call top_budget_check,reading_0) ) > /dev/null; then \
+	  echo "BUDGET STAGE BAD CASE FAIL: the check passed a short reading"; exit 1; fi
+	@echo "BUDGET STAGE BAD CASE PASS: the check fails on reading_0, with\
+	  $$(cat $(TOP_BUDGET)/reading_0_slow.txt $(TOP_BUDGET)/reading_0_fast.txt | grep -c '^short') short readings at SS and FF"
 
 # final database, parasitics and the GDS with the slice's merged in
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
