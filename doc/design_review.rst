@@ -56,12 +56,12 @@ Each row below is a fault of the block's plan with a concrete failing case, the 
      - The top's M8 runs parallel to the slices' M6 supply pins and lands on only one pair. The drop along each M6 pin between taps is counted in neither level's run, and a 2% top share is close to what a bump-fed mesh drops.
      - medium
      - M7 straps at a pitch that lands on the slices' M6 pins in all four placements. The 3% budget is split into 0.75% in the slice and 2.25% in the top. The slice's static IR run is fed at the points where the top's straps land.
-     - The static IR drop of both levels in sign-off: the slice fed only at the crossings of the top's M7 straps (0.55% VDD, 0.52% VSS, run slice_signoff_18 of release 1.4), the top from bump-like sources on M9 with each slice's own power (1.22% VDD, 1.39% VSS, run top_signoff_18).
+     - The static IR drop of both levels in sign-off: the slice fed only at the crossings of the top's M7 straps (0.55% VDD, 0.52% VSS, run slice_signoff_19 of release 1.4), the top from bump-like sources on M9 with each slice's own power (1.22% VDD, 1.39% VSS, run top_signoff_19).
    * - R10
      - 245 + 350 = 595 ps leaves no margin, and a slice timed with a 20 ps clock edge runs 10 to 14 ps later with the 60 ps edge that the top delivers.
      - medium
      - The top's share of insertion delay is planned at 225 ps, and the slice constraints use the slowest clock transition that the top delivers at the slice pin.
-     - The clock report on the flat assembly (``make clock-tree``, run own_checks_18 of release 1.4): 376.2 ps from the block pin to the latest register at SS, a top share of 191.6 to 192.9 ps to the slice pins, 90.4 to 178.7 ps inside a slice, 33.2 to 34.3 ps of clock edge at the slice pins against the 60 ps that the slice assumes, and 27.0 ps of skew across both levels.
+     - The clock report on the flat assembly (``make clock-tree``, run own_checks_19 of release 1.4): 376.2 ps from the block pin to the latest register at SS, a top share of 191.6 to 192.9 ps to the slice pins, 90.4 to 178.7 ps inside a slice, 33.2 to 34.3 ps of clock edge at the slice pins against the 60 ps that the slice assumes, and 27.0 ps of skew across both levels.
    * - S1
      - A configuration reset in mid-pass reloads the request toggle from the acknowledge, so busy reads 0 while the core runs, and the acknowledge at the end of the pass looks like a new command with default fields.
      - high

@@ -3,7 +3,7 @@ Integration notes
 
 Giessenite-RRC is delivered as one hard block, rrc_top, which contains four placements of the hardened slice rrc_slice. The controller instantiates it once for each actuator. The block's ports, commands and registers are given in Interface and its design in Specification. The chip must provide the clocks, resets, budgets, test access and supply described below.
 
-The physical figures in these notes are read from the layouts, abstracts and chain records of release 1.4 (commit b48e485), which were signed off in runs slice_signoff_18 and top_signoff_18, and the routed clock, flat timing and view figures come from run own_checks_18 on the same layouts (run record release_1_4).
+The physical figures in these notes are read from the layouts, abstracts and chain records of release 1.4 (commit 933ecaf), which were signed off in runs slice_signoff_19 and top_signoff_19, and the routed clock, flat timing and view figures come from run own_checks_19 on the same layouts (run record release_1_4).
 
 Outline and pins
 ----------------
@@ -158,7 +158,7 @@ Clocks
 
 The block takes two clocks. clk (889 ps, 1.125 GHz) enters on the east edge and cfg_clk (1,778 ps) on the west edge. cfg_clk must be clk divided by two by a synchronous divider outside the block, with each rising edge of cfg_clk on a rising edge of clk, because the block times the two clocks together and has no synchronizer between them. The rising edges of clk and cfg_clk must reach the block pins within 30 ps of each other, in either order, at both corners. The block's constraints count on this skew and no more. The AXI4-Lite master must run on cfg_clk or on a clock of the same phase at the boundary.
 
-The port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin. The chip's clock tree must therefore deliver clk to the pin early by the mean arrival below, so that the block's registers line up with the chip's. The specification's limits are 595 ps of insertion from the block pin and 100 ps of skew. The routed figures of run own_checks_18, from each clock pin of the block, are:
+The port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin. The chip's clock tree must therefore deliver clk to the pin early by the mean arrival below, so that the block's registers line up with the chip's. The specification's limits are 595 ps of insertion from the block pin and 100 ps of skew. The routed figures of run own_checks_19, from each clock pin of the block, are:
 
 .. list-table::
    :header-rows: 1
@@ -459,16 +459,16 @@ In shift mode every port has 6,000 ps of the 10 ns period. A context other than 
      - as in Floorplan inside the block
    * - supply
      - M7 straps crossing the slice's M6 pins at x = 4.536 + 10.8k um (VDD) and 9.936 + 10.8k um (VSS) from its own left edge, and a drop of at most 0.75% inside the slice
-     - 0.55% VDD, 0.52% VSS (slice_signoff_18)
+     - 0.55% VDD, 0.52% VSS (slice_signoff_19)
    * - clock edge
      - at most 60 ps at the slice's clk pin at SS
-     - 33.2 to 34.3 ps at SS, 25.9 to 27.6 ps at FF (own_checks_18)
+     - 33.2 to 34.3 ps at SS, 25.9 to 27.6 ps at FF (own_checks_19)
    * - drive and load
      - inputs driven by a BUFx4_ASAP7_75t_R or a stronger cell, outputs loaded with at most 4 fF
      - not measured
    * - port timing
      - in each copy and group, a need no larger than the -max at SS and an allow no smaller than the -min at FF, from flat timing of the functional mode ('Slice port budgets', section 'Method')
-     - largest need 505.7 ps (``app_`` of u_slice0, -max 533.4), smallest allow -29.7 ps (``cmb_`` of u_slice3, -min -35, at SS), in run own_checks_18
+     - largest need 505.7 ps (``app_`` of u_slice0, -max 533.4), smallest allow -22.6 ps (``cmb_`` of u_slice3, -min -35, at SS), in run own_checks_19
    * - margins
      - 27 ps of setup and 8 ps of hold uncertainty, 5% derate on the cells and 10% on the SRAMs
      - the same in the top's constraints
@@ -476,7 +476,7 @@ In shift mode every port has 6,000 ps of the 10 ns period. A context other than 
      - the request rules of Interface, section 'Slice ports'
      - by the design of the top's sequencer and spine
 
-In the released layout the ``cmb_`` budgets are covered by 101.4 ps (-max, a need of 478.6 ps in u_slice2) and by 11.5 ps (-min, an allow of -23.5 ps in u_slice3 at FF). Every other group keeps at least 24.4 ps of its -max (``app_`` of u_slice2, 509.0 ps) and needs no -min below 19.3 ps (``cnt_`` outputs of u_slice1). The budget record's rule of 10 ps holds in every group and copy (run record release_1_3, section 'Budget coverage'), where release 1.2 covered the ``cmb_`` -min of u_slice3 by 1.6 ps only.
+In the released layout the ``cmb_`` budgets are covered by 86.6 ps (-max, a need of 493.4 ps in u_slice2) and by 12.4 ps (-min, an allow of -22.6 ps in u_slice3 at SS). Every other group keeps at least 27.7 ps of its -max (``app_`` of u_slice0, 505.7 ps) and needs no -min below 12.5 ps (``cnt_`` outputs of u_slice1, at FF). The budget record's rule of 10 ps holds in every group and copy (run record release_1_4, section 'Budget coverage'), with the help of the top's budget stage after routing, which padded 16 paths from the ``cnt_`` outputs of u_slice1 and the ``cmb_`` outputs of u_slice1 and u_slice3 that the first build of release 1.4 covered by 5.3 to 10.5 ps.
 
 Timing model
 ~~~~~~~~~~~~
@@ -490,7 +490,7 @@ The views have these limits:
 - The SRAM has a typical model only, which every corner's view uses with its 10% derate.
 - They hold only in a context that meets the budget set above.
 
-Flat timing across both levels, with the netlists and extractions of both, remains the reference, and it passed with +32.8 ps of setup and +5.3 ps of hold in run own_checks_18. An input delay refers to the clock pin of the register nearest the mean arrival over the registers of both levels, and since the slices are balanced to the top's own registers that register lies within a few ps of the one that the top's flow and sign-off take (run record flat_hold_01). The views are timed on the same extraction as sign-off's. On the router's own extraction, which gives the slice's nets about 6% more capacitance, they had been up to 5.5 ps optimistic on output hold (run Slice timing views against flat timing).
+Flat timing across both levels, with the netlists and extractions of both, remains the reference, and it passed with +32.8 ps of setup and +5.3 ps of hold in run own_checks_19. An input delay refers to the clock pin of the register nearest the mean arrival over the registers of both levels, and since the slices are balanced to the top's own registers that register lies within a few ps of the one that the top's flow and sign-off take (run record flat_hold_01). The views are timed on the same extraction as sign-off's. On the router's own extraction, which gives the slice's nets about 6% more capacitance, they had been up to 5.5 ps optimistic on output hold (run Slice timing views against flat timing).
 
 Two of the project's own checks compare the views with flat timing, in both modes at SS, TT and FF, and fail where a view is more than 5 ps optimistic in any port group. ``make model-timing`` times the slice's views through the same slice pins as flat timing, for every port group in each of the four placements. ``make model-timing-top`` times the block's views in a wrapper that holds one instance of the view, with each pin tied to a port of the block's name, against both levels timed flat, for every port group of the block. Both analyses of the block read its constraints with each port budget counted from the same fixed times, the clock arrivals at the reference register that the flat analysis picks (late for input setup and output hold, early for the others). The view has no clock path outside its pins, so the flat analysis leaves out the common path credit between that register and the port's own (see below). The table gives the largest difference of each view and corner, view minus flat slack over all port groups, and the group that gave it. A positive difference means that the view is optimistic.
 
@@ -526,11 +526,11 @@ Two of the project's own checks compare the views with flat timing, in both mode
      - +1.4, ``scan_`` outputs
      - +0.6, ``scan_`` outputs
 
-The figures are those of the functional mode in own_checks_18, on the layouts, sign-off extractions and views of release 1.4. Shift mode gave the same, except the block's fast view at +0.8 ps of setup on the ``scan_`` inputs. In release 1.3 the largest were +2.0 ps for the slice and +0.8 ps for the block (own_checks_16).
+The figures are those of the functional mode in own_checks_19, on the layouts, sign-off extractions and views of release 1.4. Shift mode gave the same, except the block's fast view at +0.8 ps of setup on the ``scan_`` inputs. In release 1.3 the largest were +2.0 ps for the slice and +0.8 ps for the block (own_checks_16).
 
-The slice's view gives the top's clock net the slice's clock pin as one lumped load, so the clock reaches the view's pin about 1 to 2 ps later than the slice's first clock buffer flat. Inputs therefore read slightly optimistic for setup, outputs slightly optimistic for hold. Single pins can differ more than the worst path of their group. In own_checks_18 the slice's view was at most 2.6 ps optimistic on a single pin, the hold of u_slice0/cmb_data[15] at SS. A context that reuses the views should keep at least 4 ps of setup and hold margin on the slice's outputs, or time flat.
+The slice's view gives the top's clock net the slice's clock pin as one lumped load, so the clock reaches the view's pin about 1 to 2 ps later than the slice's first clock buffer flat. Inputs therefore read slightly optimistic for setup, outputs slightly optimistic for hold. Single pins can differ more than the worst path of their group. In own_checks_19 the slice's view was at most 2.6 ps optimistic on a single pin, the hold of u_slice0/cmb_data[15] at SS. A context that reuses the views should keep at least 4 ps of setup and hold margin on the slice's outputs, or time flat.
 
-The block's view gives each input pin the whole capacitance of its net as one lumped load. The driver that the block's constraints assume (BUFx4_ASAP7_75t_R) is slower into that load than into the resistive net flat, so a long net from a pin to its first cell reads optimistic for hold and pessimistic for setup. The ``det_llr_`` and scan_in port cells, which stood 46 to 144 um and 50 to 110 um from their pins and made single scan_in pins up to 9.1 ps optimistic on hold in release 1.3, are placed at their pins (Specification, section 'Floorplan'). In own_checks_18 no pin of the block's view was more than 2.2 ps optimistic (the setup of scan_out[10] at FF), and no scan_in pin was among the ten largest.
+The block's view gives each input pin the whole capacitance of its net as one lumped load. The driver that the block's constraints assume (BUFx4_ASAP7_75t_R) is slower into that load than into the resistive net flat, so a long net from a pin to its first cell reads optimistic for hold and pessimistic for setup. The ``det_llr_`` and scan_in port cells, which stood 46 to 144 um and 50 to 110 um from their pins and made single scan_in pins up to 9.1 ps optimistic on hold in release 1.3, are placed at their pins (Specification, section 'Floorplan'). In own_checks_19 no pin of the block's view was more than 2.2 ps optimistic (the setup of scan_out[10] at FF), and no scan_in pin was among the ten largest.
 
 With the block's own constraints the flat analysis credits the clock path that an output's register shares with the reference register, 13.2 to 41.6 ps at SS and 8.2 to 24.2 ps at FF over the output groups (run view_timing_r12_crpr). The view cannot carry that credit, so its outputs read pessimistic by as much against the block's own sign-off figures. Inputs get no such credit in either analysis.
 

@@ -634,6 +634,8 @@ The top's timing is repaired after the clock tree and again after global routing
 
 Hold is repaired with a margin of 10 ps, and setup with a margin of 20 ps. Each is set from the difference, endpoint by endpoint, between the last repair's estimate and sign-off's extraction of a routed top (make hold-margin and make setup-margin). The hold margin is the 5 ps that flat hold must keep at FF plus the most that an endpoint repaired to within 7 ps of the margin lost (4.8 ps). The setup margin covers the spread of that difference at SS, where the extraction read up to 21 ps worse than the estimate on endpoints within 100 ps of failing. Both margins apply to the two repairs only, since the floorplan's setup repair would otherwise move the placement.
 
+The slice copies' output budgets are held twice. After the clock tree, a second hold repair gives each top register that takes a slice output short of its -min plus the budget record's 10 ps and a further 12 ps (SLICE_BUDGET_LOSS) that shortfall as extra hold uncertainty, on the trial routes at FF. The routed top can still come out short, since the trial routes and the balance's leads move the allowance by several ps and the SS allowance is not read there. A stage after detailed routing therefore reads the budgets again in flat timing of the routed top and its four slices, on the top's extraction with the platform's rules (the same as sign-off's), one corner a session, as the budget check does (flow/rrc_top/budget_measure.tcl). Each path that falls short of the -min plus 12 ps (the rule's 10 ps and 2 ps for the new cells' estimated wires) gets a hold repair on that extraction, in the slice views' timing (flow/rrc_top/budget_eco.tcl). A clock uncertainty holds at both corners at once, so the register's extra uncertainty asks at FF for the path's present slack plus its shortfall, an SS shortfall taken at 0.56 of itself, the smallest ratio of FF to SS delay among the platform's hold cells. Every other cell stays locked, the new cells' nets alone are routed again, and the rows are filled again. The budgets are read after each of two rounds, and the stage fails if a path is still short.
+
 Budgets
 -------
 

@@ -7,39 +7,44 @@ Release 1.4 takes the top's hold cells and setup margin to their cause and order
 - The hold margin fell from 14 to 10 ps, setup is repaired with a margin of 20 ps, and the second hold repair allows 12 ps, up from 5, for what the slice outputs' allowance loses before flat timing (section 'Repair margins').
 - The top's scan chains are ordered again once the clock tree is built, and the shift paths' hold cells fell from 533 to 16 (section 'Scan order').
 - The scan_in port cells stand at their pins, make handoff carries the TT flat timing reports, and the build stamps hash content with paths relative to the checkout (section 'Smaller items').
+- A stage after detailed routing reads the slice copies' output budgets in flat timing on the routed top's extraction and pads the paths still short of the budget record's rule, so that every group and copy is covered by 10 ps or more (section 'Budget coverage'). In the release it added 16 hold cells. make signoff checks that coverage (make budget-coverage).
 
 Steps
 -----
 
-Release 1.4 was built from a clean clone of commit b48e485, in a folder beside the project's own so that the lock check could reach the locked files, with an empty build folder and 8 threads:
+Release 1.4 was built from a clean clone of commit 933ecaf, in a folder beside the project's own so that the lock check could reach the locked files, with an empty build folder and 8 threads:
 
 .. code-block:: text
 
-   make signoff THREADS=8                                                           32.1 min
-   make handoff THREADS=8 HANDOFF_RUN=release_1_4                                    0.2 min
-   signoff run signoff/rrc_slice.toml --release -j 4 --out build/release/rrc_slice   9.2 min
-   signoff run signoff/rrc_top.toml --release -j 8 --out build/release/rrc_top      19.9 min
+   make signoff THREADS=8                                                           about 72 min
+   make handoff THREADS=8 HANDOFF_RUN=release_1_4                                    0.4 min
+   signoff run signoff/rrc_slice.toml --release -j 4 --out build/release/rrc_slice  24.8 min
+   signoff run signoff/rrc_top.toml --release -j 8 --out build/release/rrc_top      51.4 min
+   signoff run signoff/rrc_slice.toml --record -j 4 --out build/record/rrc_slice    21.9 min
+   signoff run signoff/rrc_top.toml --record -j 8 --out build/record/rrc_top        45.2 min
 
-The two release runs ran side by side, beside make hold-classes and the measurements of section 'Trial routes against the extraction' on the same build, and a drc draw of the block (section 'drc draws'). The runs of this record are named make_signoff_22, slice_signoff_18, top_signoff_18 and own_checks_18 (make signoff), and slice_release_15 and top_release_15 (the release runs). The record check of top_signoff_18 compared its figures with those of make_signoff_21's build (runs/signoff.csv of b48e485) and passed, so no record run followed.
+make signoff was stopped by mistake five minutes in, during the slice's sign-off, and started again in the same folder, where it kept the slice's stages and ran its sign-off again from the start; the second call took 66.5 minutes. It shared the machine with two drc draws of the block and make hold-classes, and the release and record runs with two drc draws each, so their times say little about the runs alone. The runs of this record are named make_signoff_25, slice_signoff_19, top_signoff_19 and own_checks_19 (make signoff), slice_release_16 and top_release_16 (the release runs), and slice_record_18 and top_record_18 (the record runs). The record check of top_signoff_19 compared its figures with those of make_signoff_21's build (runs/signoff.csv of b48e485) and passed. The record runs wrote runs/signoff.csv again: the slice's figures are those that it held, and the top's are now those of the release: cell area 4,409.55 um2 against make_signoff_21's 4,401.35, setup slack +59.6 ps against +54.4, hold slack +8.9 ps against +10.7, wire length 356,074 um against 356,220 and power 264.981 mW against 264.986.
 
-Three other clean builds were made and not released. A build of f882b74 stopped in the scan order (section 'Scan order'). make_signoff_21 built commit 2ff09b4: its top failed only the record check, since its setup slack of +54.4 ps lay 34.7 ps from release 1.3's recorded +19.7 ps. The record runs slice_record_17 and top_record_17 on it renewed runs/signoff.csv, which is the only change of b48e485 beside SLICE_BUDGET_LOSS (1c03325), raised from 5 to 12 ps because that build's own checks (own_checks_17, run by hand after the failed sign-off) held the ``cnt_`` outputs of u_slice1 with 3.9 ps of the budget record's 10. The release build, make_signoff_22, then held the ``cmb_`` outputs of u_slice3 with 5.3 ps and the ``cnt_`` outputs of u_slice1 with 8.7 ps (section 'Budget coverage'). make_signoff_23 built e9cfe2b, which raised the loss to 17 ps: it failed the clock tree check with u_slice1's registers 10.2 ps early at FF, and flat hold at FF fell to +0.8 ps, so it was not released, and b0c1b15 takes the loss back to 12 ps. The flow of the later commits is that of b48e485.
+Four other clean builds were made and not released. A build of f882b74 stopped in the scan order (section 'Scan order'). make_signoff_21 built commit 2ff09b4: its top failed only the record check, since its setup slack of +54.4 ps lay 34.7 ps from release 1.3's recorded +19.7 ps. The record runs slice_record_17 and top_record_17 on it renewed runs/signoff.csv, which is the only change of b48e485 beside SLICE_BUDGET_LOSS (1c03325), raised from 5 to 12 ps because that build's own checks (own_checks_17, run by hand after the failed sign-off) held the ``cnt_`` outputs of u_slice1 with 3.9 ps of the budget record's 10. make_signoff_22 built b48e485, both levels passed sign-off and their release runs (slice_signoff_18, top_signoff_18, slice_release_15, top_release_15), and it was first recorded as release 1.4, but it held the ``cmb_`` outputs of u_slice3 with 5.3 ps and the ``cnt_`` outputs of u_slice1 with 8.7 ps (section 'Budget coverage'). make_signoff_23 built e9cfe2b, which raised the loss to 17 ps: it failed the clock tree check with u_slice1's registers 10.2 ps early at FF, and flat hold at FF fell to +0.8 ps, so b0c1b15 took the loss back to 12 ps. make_signoff_24 built b48e485 again in this session, for the drc draws and as the base of the budget stage's trial (budget_eco_01); its slice passed sign-off with the figures of runs/signoff.csv, and it was stopped during its top's sign-off once the release build was under way. Release 1.4 is the build of 933ecaf, which adds the budget stage after detailed routing (46f99af and 933ecaf) and the budget coverage check (d7a50e6) to the flow of b48e485. Its layout before the stage is byte for byte that of make_signoff_22 and make_signoff_24, so the sections of this record that read make_signoff_22's build ('Trial routes against the extraction', 'Endpoints', 'Leads', 'Decoder inputs', 'Scan order') hold for the release's placement, tree and routes.
 
 Verdicts
 --------
 
 .. code-block:: text
 
-   slice_signoff_18   SIGNOFF PASS rrc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   top_signoff_18     SIGNOFF PASS rrc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   slice_release_15   SIGNOFF PASS rrc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   top_release_15     SIGNOFF PASS rrc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   slice_signoff_19   SIGNOFF PASS rrc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   top_signoff_19     SIGNOFF PASS rrc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   slice_release_16   SIGNOFF PASS rrc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   top_release_16     SIGNOFF PASS rrc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   slice_record_18    SIGNOFF PASS rrc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   top_record_18      SIGNOFF PASS rrc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Both levels are released and signed off, since both release runs passed. The lock check passed at both levels, so signoff/ and the locked testbench hold the locked files unchanged, and both die-area goals passed (18,744.5 of 18,850 um2 and 93,567.7 of 94,000 um2). signoff/pending does not exist, so nothing was open, and no row starts with 'tool:'. One floor of this release is not met, the slice port budgets' 10 ps in two cells (section 'Budget coverage'); it is a rule of the project's budget record, which the sign-off command does not judge.
+Both levels are released and signed off, since both release runs passed. The lock check passed at both levels, so signoff/ and the locked testbench hold the locked files unchanged, and both die-area goals passed (18,744.5 of 18,850 um2 and 93,567.7 of 94,000 um2). signoff/pending does not exist, so nothing was open, and no row starts with 'tool:'. Every floor of the table in section 'Other checks' is met, the budget record's rule among them, which the sign-off command does not judge and make budget-coverage checks. The drc draws have not reached every window of either die (section 'drc draws').
 
 Release 1.3 against 1.4
 -----------------------
 
-Every figure of release 1.3 comes from its release runs (make_signoff_20, slice_signoff_16, top_signoff_16, own_checks_16, run record release_1_3) unless the table names another run, and every figure of release 1.4 from make_signoff_22 (slice_signoff_18, top_signoff_18, own_checks_18). The slice was built again, and its DEF is byte for byte that of release 1.3, so its figures are unchanged.
+Every figure of release 1.3 comes from its release runs (make_signoff_20, slice_signoff_16, top_signoff_16, own_checks_16, run record release_1_3) unless the table names another run, and every figure of release 1.4 from make_signoff_25 (slice_signoff_19, top_signoff_19, own_checks_19). Of the top's figures, the budget stage moved only the cell counts, the area, the wire length and the vias against the first build (make_signoff_22); its slacks, drop, power and the seed 1 drc figures are the same. The slice was built again, and its DEF is byte for byte that of release 1.3, so its figures are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +58,7 @@ Every figure of release 1.3 comes from its release runs (make_signoff_20, slice_
      - 9,010
      - 9,010
      - 22,138
-     - 21,657
+     - 21,673
    * - Spare cells (clusters)
      - 192 (12)
      - 192 (12)
@@ -63,12 +68,12 @@ Every figure of release 1.3 comes from its release runs (make_signoff_20, slice_
      -
      -
      - 2,784
-     - 2,148
+     - 2,164
    * - Standard-cell area, function and spare (um2)
      - 1,368.0 and 23.3
      - 1,368.0 and 23.3
      - 4,377.5 and 54.3
-     - 4,354.3 and 54.3
+     - 4,355.2 and 54.3
    * - Setup slack, func at SS, TT, FF (ps)
      - +34.1, +139.7, +182.4
      - +34.1, +139.7, +182.4
@@ -118,12 +123,12 @@ Every figure of release 1.3 comes from its release runs (make_signoff_20, slice_
      - 94,030
      - 94,030
      - 361,814
-     - 356,058
+     - 356,074
    * - Vias
      - 87,280
      - 87,280
      - 280,634
-     - 268,024
+     - 268,088
    * - drc (seed 1): judged markers, stock markers in rules
      - 0, 22,297 in 11
      - 0, 22,297 in 11
@@ -137,7 +142,7 @@ Across both levels, from make signoff's own checks:
 .. list-table::
    :header-rows: 1
 
-   * - Flat timing and clock (own_checks_16, own_checks_18)
+   * - Flat timing and clock (own_checks_16, own_checks_19)
      - 1.3
      - 1.4
    * - Setup, func at SS (ps)
@@ -179,7 +184,7 @@ The cfg_clk figures are the means of its 122 registers against the clk registers
 Hold cells by class
 -------------------
 
-HB cells outside the spare clusters, by the class of path that each serves, at FF on the trial routes of the repair (make hold-classes: hold_classes_r13 on release 1.3, hold_classes_r14 on the release build). "Before" is the worst hold slack of the class with its hold cells taken out again. The copies of a slice group are summed.
+HB cells outside the spare clusters, by the class of path that each serves, at FF on the trial routes of the repair (make hold-classes: hold_classes_r13 on release 1.3, hold_classes_r14b on the release build). "Before" is the worst hold slack of the class with its hold cells taken out again. The copies of a slice group are summed.
 
 .. list-table::
    :header-rows: 1
@@ -222,16 +227,16 @@ HB cells outside the spare clusters, by the class of path that each serves, at F
      - real on the views' routes, and the trial routes' skew between the slice branch and the register tree
    * - slice outputs, ``cnt_``
      - 222
-     - 234
+     - 244
      - +38.3
      - -3.5
-     - the budget: the second repair, for u_slice1 and u_slice3, with the 12 ps loss
+     - the budget: the second repair, for u_slice1 and u_slice3, with the 12 ps loss, and 10 cells of the routed top's budget stage on u_slice1
    * - slice outputs, ``cmb_``
      - 176
-     - 130
+     - 136
      - +21.0
-     - +23.7
-     - the budget (-35 ps) and the 12 ps loss, lower copies
+     - +23.6
+     - the budget (-35 ps) and the 12 ps loss, lower copies, and 6 cells of the budget stage
    * - slice outputs, ``scan_``, slice inputs
      - 9
      - 65
@@ -270,12 +275,12 @@ HB cells outside the spare clusters, by the class of path that each serves, at F
      - the rst_n port buffers and the HB cells of the clock balance chains, which are no hold cells
    * - total
      - 2,784
-     - 2,148
+     - 2,164
      -
      -
      -
 
-The scan shift class fell from 533 cells to 16 with the scan order, and the decoder inputs from 959 to 816 with the correlated estimate and the 10 ps margin. The three slice output classes fell from 642 cells to 540 (``pri_`` 244 to 176, ``cnt_`` 222 to 234, ``cmb_`` 176 to 130), although the second repair's loss rose from 5 to 12 ps. The "before" figures are read against the constraints as written, on the trial routes of the release build. The cell count moves from one placement to the next (run record view_timing_02), and release 1.4 has a placement of its own, so the difference is a reading of one build each. On the release 1.3 placement the same flow gave 2,674 HB cells (correlation_04).
+The scan shift class fell from 533 cells to 16 with the scan order, and the decoder inputs from 959 to 816 with the correlated estimate and the 10 ps margin. The three slice output classes fell from 642 cells to 556 (``pri_`` 244 to 176, ``cnt_`` 222 to 244, ``cmb_`` 176 to 136), although the second repair's loss rose from 5 to 12 ps and the budget stage after routing added 16 HB1xp67 cells (section 'Budget coverage'). The "before" figures are read against the constraints as written, on the trial routes of the release build. The cell count moves from one placement to the next (run record view_timing_02), and release 1.4 has a placement of its own, so the difference is a reading of one build each. On the release 1.3 placement the same flow gave 2,674 HB cells (correlation_04).
 
 Trial routes against the extraction
 -----------------------------------
@@ -586,7 +591,7 @@ The hold margin is 5 ps of flat hold at FF plus the most that an endpoint repair
 
 Setup is now repaired with a margin of 20 ps after the tree and after global routing. In correlation_02, 661 endpoints lay within 100 ps of failing at SS. The extraction read them 2.3 ps better than the routes on average, with a standard deviation of 9.3 ps, and 21.2 ps worse at most, on a decoder input, apart from two cfg_clk-to-clk paths (33.0 and 32.0 ps worse, at +63.9 and +51.4 ps on the extraction). The margin goes to those two repairs on the make command line, since the floorplan's setup repair reads the same variable and would move the placement. On the release build the worst endpoint read +38.0 ps on the routes and +52.7 ps on the extraction, and the top's setup at sign-off is +59.6 ps against +19.7 ps in release 1.3 and +38.4 ps in release 1.2. Flat setup at SS is +32.8 ps against +16.9 and +26.9 ps.
 
-The second hold repair holds each slice copy's output budget with the budget record's 10 ps plus SLICE_BUDGET_LOSS, on an allowance read at FF on the trial routes and corrected by the leads. That loss was 5 ps. With the new estimate and leads, the build of 2ff09b4 held the ``cnt_`` outputs of u_slice1 with 3.9 ps, and the loss was raised to 12 ps. The release build still holds the ``cmb_`` outputs of u_slice3 with 5.3 ps and the ``cnt_`` outputs of u_slice1 with 8.7 ps. There the allowance lost 13.5 ps at FF from the trial routes to flat timing, and the SS allowance, which the repair does not read, was 3.2 ps shorter still. A loss of 17 ps gave a layout whose slice copies came 10.2 ps early at FF and whose flat hold at FF fell to +0.8 ps (make_signoff_23), so the floor is not met in this release (section 'Budget coverage').
+The second hold repair holds each slice copy's output budget with the budget record's 10 ps plus SLICE_BUDGET_LOSS, on an allowance read at FF on the trial routes and corrected by the leads. That loss was 5 ps. With the new estimate and leads, the build of 2ff09b4 held the ``cnt_`` outputs of u_slice1 with 3.9 ps, and the loss was raised to 12 ps. The first build of b48e485 still held the ``cmb_`` outputs of u_slice3 with 5.3 ps and the ``cnt_`` outputs of u_slice1 with 8.7 ps. There the allowance lost 13.5 ps at FF from the trial routes to flat timing, and the SS allowance, which the repair does not read, was 3.2 ps shorter still. A loss of 17 ps gave a layout whose slice copies came 10.2 ps early at FF and whose flat hold at FF fell to +0.8 ps (make_signoff_23), so the loss stayed at 12 ps, and the budgets are now held once more on the routed top, where neither the trial routes nor the leads enter (section 'Budget coverage').
 
 Decoder inputs
 --------------
@@ -658,19 +663,19 @@ After the tree is built and balanced, flow/rrc_top/scan_order.tcl takes the top'
      - -14.2
      - +3.9
 
-The scan shift test passed on all 21 chains of the routed netlists with the new record (own_checks_18), as did the floorplan check's chain rules and the spare check. The slice's chains were not ordered again. Its routed layout holds 116 hold cells on shift paths, 104 of them on the 451 of its 1,746 steps that change leaf and 12 on the scan_in port paths (scan_order_01), 14% of the slice's 832 hold cells. Ordering them would rebuild the slice, whose layout this release keeps, and with it the slice's drc draws (section 'drc draws').
+The scan shift test passed on all 21 chains of the routed netlists with the new record (own_checks_18, and again in own_checks_19), as did the floorplan check's chain rules and the spare check. The slice's chains were not ordered again. Its routed layout holds 116 hold cells on shift paths, 104 of them on the 451 of its 1,746 steps that change leaf and 12 on the scan_in port paths (scan_order_01), 14% of the slice's 832 hold cells. Ordering them would rebuild the slice, whose layout this release keeps, and with it the slice's drc draws (section 'drc draws').
 
 Smaller items
 -------------
 
-- The scan_in port cells are moved to their pins with the ``det_llr_`` ones once the tree is built (flow/rrc_top/port_cells.tcl). The placer had left them 50 to 110 um away. The block's view now reads no single pin more than 2.2 ps optimistic at any corner (the setup of scan_out[10] at FF), against 9.1 ps on the hold of scan_in[14] at SS in release 1.3, and no scan_in pin is among the ten largest (own_checks_18).
+- The scan_in port cells are moved to their pins with the ``det_llr_`` ones once the tree is built (flow/rrc_top/port_cells.tcl). The placer had left them 50 to 110 um away. The block's view now reads no single pin more than 2.2 ps optimistic at any corner (the setup of scan_out[10] at FF), against 9.1 ps on the hold of scan_in[14] at SS in release 1.3, and no scan_in pin is among the ten largest (own_checks_18 and own_checks_19).
 - make handoff carries func_typical.rpt and shift_typical.rpt of make flat-timing, and fails on an empty file as on a missing one. The budgets and clock reports are made at SS and FF only.
 - The build stamps hash file content with paths relative to the checkout, and the stamp recipes run under make -n. The release build's rrc_slice and rrc_top folders, copied into a fresh clone of b48e485 (stamps_copy_01), left ``make -n route-slice route-top handoff-slice handoff-top`` and both spare lists with nothing to do but the stamp lines and route-slice's routed timing reports, a recipe that runs on every call.
 
 Budget coverage
 ---------------
 
-Coverage of each slice port budget in each copy: the -max less the copy's need at SS, and the copy's allow less the -min, the smaller of SS and FF, from flat timing on sign-off's extractions (make budgets-top). The table is made by scripts/budget_coverage.py from own_checks_16 (1.3) and own_checks_18 (1.4). The budget record's rule asks for 10 ps in every cell.
+Coverage of each slice port budget in each copy: the -max less the copy's need at SS, and the copy's allow less the -min, the smaller of SS and FF, from flat timing on sign-off's extractions (make budgets-top). The table is made by scripts/budget_coverage.py from own_checks_16 (1.3) and own_checks_19 (1.4), whose make budget-coverage ran the same script as a check and passed ("BUDGET COVERAGE PASS: 64 cells, each covered by 10 ps or more"). The budget record's rule asks for 10 ps in every cell.
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +704,7 @@ Coverage of each slice port budget in each copy: the -max less the copy's need a
      - 297.9
      - 35.2
      - 300.1
-     - 49.5
+     - 49.6
    * - ``app_`` inputs, u_slice0
      - 47.2
      - 98.1
@@ -809,7 +814,7 @@ Coverage of each slice port budget in each copy: the -max less the copy's need a
      - 310.1
      - 19.3
      - 266.1
-     - 8.7
+     - 12.5
    * - ``cnt_`` outputs, u_slice2
      - 221.3
      - 33.4
@@ -828,8 +833,8 @@ Coverage of each slice port budget in each copy: the -max less the copy's need a
    * - ``cmb_`` outputs, u_slice1
      - 302.4
      - 25.0
-     - 296.6
-     - 10.5
+     - 296.5
+     - 13.2
    * - ``cmb_`` outputs, u_slice2
      - 101.4
      - 90.8
@@ -839,14 +844,26 @@ Coverage of each slice port budget in each copy: the -max less the copy's need a
      - 306.1
      - 11.5
      - 341.1
-     - 5.3
+     - 12.4
 
-Release 1.4 keeps at least 27.7 ps of every -max, but breaks the rule in two -min cells: the ``cmb_`` outputs of u_slice3 by 4.7 ps (covered by 5.3 ps, at SS) and the ``cnt_`` outputs of u_slice1 by 1.3 ps (8.7 ps, at FF). Both budgets are still met, since every allow lies above its -min. The second repair reads the allowance at FF on the trial routes, corrected by the leads measured on the release 1.3 placement, and the release build's leads differ from those by up to 6 ps (section 'Repair margins'). This floor is not met, and a loss large enough to meet it moved the balance past its own limit in make_signoff_23.
+Release 1.4 keeps at least 27.7 ps of every -max and 12.4 ps of every -min, so the budget record's rule holds in every group and copy. The first build of release 1.4 (make_signoff_22, commit b48e485) broke it in two -min cells, the ``cmb_`` outputs of u_slice3 with 5.3 ps (at SS) and the ``cnt_`` outputs of u_slice1 with 8.7 ps (at FF), and held the ``cmb_`` outputs of u_slice1 with 10.5 ps. Its second repair reads the allowance at FF on the trial routes, corrected by leads measured on the release 1.3 placement, which the new placement moved by up to 6 ps, and the SS allowance was 3.2 ps shorter than the FF one in u_slice3. A larger loss for that error moved the balance past its own limit in make_signoff_23.
+
+The release takes the budgets to the routed top instead (flow/rrc_top/budget_measure.tcl and budget_eco.tcl, the stage after detailed routing; Specification, section 'Timing repair'). Flat timing of the routed top and its four slices, on the top's extraction with the platform's rules and the slice's own extraction, one corner a session, reads the allowance as make budgets-top does; its reading of the release layout before the stage equals the first build's own checks (own_checks_18) in every output group and copy, to the 0.1 ps they print. Sixteen paths lay short of the -min plus 12 ps (the rule's 10 ps and 2 ps for the new cells' estimated wires): ten from ``cnt_`` outputs of u_slice1 at FF, by 1.0 to 3.3 ps, five from ``cmb_`` outputs of u_slice3 at SS and FF, by up to 6.7 ps at SS, and one from the ``cmb_`` outputs of u_slice1 at SS, by 1.5 ps. The stage's hold repair on that extraction, with every other cell locked, put one HB1xp67_ASAP7_75t_R before each of the sixteen registers and routed their 32 nets again with no violation. The second reading found no path short, so the second round left the layout as it was. The stage's readings, as coverage of the -min (ps):
+
+.. code-block:: text
+
+                               before the stage    after the stage
+   cmb_ outputs, u_slice3, SS        5.3               12.4
+   cmb_ outputs, u_slice3, FF        8.5               13.7
+   cnt_ outputs, u_slice1, FF        8.7               12.5
+   cmb_ outputs, u_slice1, SS       10.5               13.2
+
+The layout before the stage is that of the first build, whose routed DEF the stage's export reproduced byte for byte (the trial run budget_eco_01 on a rebuild of b48e485, make_signoff_24), so every other figure of this record that does not come from the release runs was read on that same placement, tree and routing.
 
 Other checks
 ------------
 
-Every own check of make signoff passed (own_checks_18). Excerpts, SS first where a check reads both corners:
+Every own check of make signoff passed (own_checks_19). Excerpts, SS first where a check reads both corners:
 
 .. code-block:: text
 
@@ -866,15 +883,17 @@ Every own check of make signoff passed (own_checks_18). Excerpts, SS first where
    CLOCK TREE PASS
    SLICE CLOCK PASS: within 3 ps
    SLICE CLOCK BAD CASE PASS
+   BUDGET COVERAGE PASS: 64 cells, each covered by 10 ps or more
+   BUDGET COVERAGE BAD CASE PASS                 (a rule of 1000 ps must fail)
    MODEL TIMING PASS                             (the slice's views)
    MODEL TIMING PASS                             (the block's views)
    MODEL TIMING BAD CASE PASS
    SRAM PADS BAD CASE PASS
-   PASS farthest of 21600 logic cells rebuffer1711 (INVx3_ASAP7_75t_R) at (44.739, 24.165) um, 21.1 um from cluster 01, limit 30 um
+   PASS farthest of 21616 logic cells rebuffer1711 (INVx3_ASAP7_75t_R) at (44.739, 24.165) um, 21.1 um from cluster 01, limit 30 um
    keep-out: 57 logic cells left out of the reach, the farthest 108.4 um from a full cluster
    SPARES PASS                                   (slice and top, and the five bad cases)
 
-make handoff wrote 38 files, the TT flat timing reports among them, and its manifest names commit b48e485 and both levels' PASS. The SLVT share of the top is not part of make signoff. scripts/check_vt_share.py on the top's routed DEF of make_signoff_22 read "21657 logic cells (L 2396, R 19261) and 448 spare cells: SL 0.0%, limit 35%" (slvt_top_02).
+make handoff wrote 38 files, the TT flat timing reports among them, and its manifest names commit 933ecaf and both levels' PASS. The SLVT share of the top is not part of make signoff. scripts/check_vt_share.py on the top's routed DEF of make_signoff_25 read "21673 logic cells (L 2396, R 19277) and 448 spare cells: SL 0.0%, limit 35%" (slvt_top_03).
 
 .. list-table::
    :header-rows: 1
@@ -882,11 +901,11 @@ make handoff wrote 38 files, the TT flat timing reports among them, and its mani
    * - Floor of this release
      - Result
    * - both levels SIGNOFF PASS, both release runs pass
-     - met: slice_signoff_18, top_signoff_18, slice_release_15, top_release_15
+     - met: slice_signoff_19, top_signoff_19, slice_release_16, top_release_16
    * - flat timing passes every mode at SS, TT and FF, flat hold at least +5 ps at FF, flat setup at SS no less than +16.9 ps
-     - met: +32.8 ps setup at SS, +5.3 ps hold at FF, +156.7 and +18.7 ps at TT (own_checks_18)
+     - met: +32.8 ps setup at SS, +5.3 ps hold at FF, +156.7 and +18.7 ps at TT (own_checks_19)
    * - every slice port budget covered by 10 ps in every group and copy
-     - not met: ``cmb_`` of u_slice3 by 5.3 ps and ``cnt_`` of u_slice1 by 8.7 ps (-min); every -max by at least 27.7 ps
+     - met: every -min by at least 12.4 ps (``cmb_`` of u_slice3), every -max by at least 27.7 ps (``app_`` of u_slice0); the first build of b48e485 had 5.3 and 8.7 ps in two -min cells
    * - each slice copy's mean register arrival within 10 ps of the top's own at SS and FF
      - met: -2.8 to -4.1 ps at SS, -7.1 to -8.3 ps at FF
    * - skew, insertion and IR drop within the specification and each level's share
@@ -894,7 +913,7 @@ make handoff wrote 38 files, the TT flat timing reports among them, and its mani
    * - the views within the own 5 ps
      - met: 2.4 ps (slice), 1.4 ps (block), 2.2 ps on a single pin of the block
    * - fewer hold buffers than 2,784, each class with its reason
-     - met: 2,148 (section 'Hold cells by class')
+     - met: 2,164 (section 'Hold cells by class')
    * - the top's setup at sign-off and flat setup at SS, aim +38.4 and +26.9 ps, floor +19.7 and +16.9 ps
      - above the aim: +59.6 and +32.8 ps
    * - the slice's budget set and both outlines unchanged
@@ -903,9 +922,9 @@ make handoff wrote 38 files, the TT flat timing reports among them, and its mani
 Not run, and seen and left alone
 --------------------------------
 
-- The slice port budgets' -min coverage is short of the budget record's 10 ps in two cells (section 'Budget coverage').
-- The estimate gives the clock nets about 18% more capacitance than the extraction, which sees their routing rule's spacing, and the balance's leads carry that. They read up to 6 ps differently on a new placement, and the second repair's allowance rests on them.
-- The second hold repair reads the slice outputs' allowance at FF only. The ``cmb_`` outputs of u_slice3 came 3.2 ps shorter at SS.
+- The second hold repair after the tree still reads the slice outputs' allowance at FF only, on the trial routes and the leads, which read up to 6 ps differently on a new placement. The budget stage after routing now holds the budgets on the extraction, so that error costs cells there and no longer coverage. The two repairs were not merged.
+- The budget stage pads in the slice views' timing with one clock uncertainty for both corners, and takes an SS shortfall at 0.56 of itself at FF. Where SS binds, a path can come out with more padding at SS than it needs. Its second round did nothing in the release, since the first left no path short. The stage's last check was seen to fail on the first reading of that layout, which held 16 short paths (make check-budget-stage-bad, run budget_stage_bad_01 on the build of budget_eco_01).
+- The estimate gives the clock nets about 18% more capacitance than the extraction, which sees their routing rule's spacing, and the balance's leads carry that.
 - The router's estimate can take the extraction rules as well as layer values. That was not tried.
 - The decoder inputs keep the largest class of hold cells, set by the input budget's reference: an input delay has no common path credit against the capturing register.
 - The slice's shift paths keep 116 hold cells, since the slice's layout was kept (section 'Scan order').
@@ -916,17 +935,17 @@ Not run, and seen and left alone
 drc draws
 ---------
 
-The sign-off drc runs its deck on a sample of 10 um windows, 40 of the slice's 198 and 192 of the block's 960 per seed. Release 1.4's layouts were drawn with ``signoff run signoff/NAME.toml --only drc --seed N``, each with its own --out, and scripts/drc_windows.py counts the distinct windows.
+The sign-off drc runs its deck on a sample of 10 um windows, 40 of the slice's 198 and 192 of the block's 960 per seed, and favours windows that hold more of the level's own signal wires. Release 1.4's layouts were drawn with ``signoff run signoff/NAME.toml --only drc --seed N``, each with its own --out, and scripts/drc_windows.py counts the distinct windows.
 
 Slice
 ~~~~~
 
-The slice's GDS of release 1.4 has the geometry of release 1.3's (its DEF is byte for byte the same, and KLayout's layout comparison of the two GDS files found no difference). Its draws were therefore made on release 1.3's GDS in a clone of 26bbf81, seeds 5 to 36 at one thread each, six at a time, 850 to 1,103 s each (runs slice_drc_seed_18 to slice_drc_seed_49), beside seed 1 (slice_signoff_16 and slice_signoff_18) and seeds 2 to 4 (release 1.3). Every draw passed with no judged marker, and the stock markers lie in the 11 rules of seed 1. Seeds 5 to 36 added 8, 10, 8, 6, 4, 4, 5, 6, 3, 2, 0, 3, 6, 3, 3, 1, 0, 2, 2, 2, 0, 3, 2, 3, 1, 2, 1, 1, 1, 0, 1 and 0 windows, so further seeds add almost none:
+The slice's layout is that of release 1.3. The first build of release 1.4 reproduced its DEF byte for byte, and KLayout's layout comparison of the two GDS files found no difference. The release build's slice DEF is byte for byte that of make_signoff_24, a rebuild of b48e485 in this session, and KLayout's strmcmp finds the two GDS files equal. Seeds 1 to 36 were drawn on release 1.3's GDS (slice_signoff_16 and slice_signoff_18, release 1.3's seeds 2 to 4, and slice_drc_seed_18 to slice_drc_seed_49). Seeds 37 to 42 were drawn on make_signoff_24's GDS at one thread each, six at a time beside that build (slice_drc_seed_50 to slice_drc_seed_55, 2,163 to 2,401 s). Every draw passed with no judged marker. Of the 24 windows that seeds 1 to 36 had never drawn, seeds 37 to 42 drew four (column 7 row 11, column 0 row 14, column 7 row 16 and column 0 row 17), so 178 of the 198 windows (89.9%) have been drawn. The 20 never drawn (10.1% of the die):
 
 .. code-block:: text
 
-   distinct windows of all draws: 174 of 198 (87.9%)
-   windows never drawn: 24
+   distinct windows of seeds 1 to 42: 178 of 198 (89.9%)
+   windows never drawn: 20
      column 3 row 0: no cell origin, under g_store\[0\].g_bank\[1\].u_sram.u_macro
      column 2 row 1: no cell origin, under g_store\[0\].g_bank\[1\].u_sram.u_macro
      column 3 row 1: no cell origin, under g_store\[0\].g_bank\[1\].u_sram.u_macro
@@ -938,26 +957,22 @@ The slice's GDS of release 1.4 has the geometry of release 1.3's (its DEF is byt
      column 0 row 10: no cell origin, under g_store\[2\].g_bank\[0\].u_sram.u_macro
      column 7 row 10: no cell origin
      column 2 row 11: no cell origin, under g_store\[2\].g_bank\[1\].u_sram.u_macro
-     column 7 row 11: no cell origin
      column 0 row 13: no cell origin, under g_store\[2\].g_bank\[0\].u_sram.u_macro, g_store\[3\].g_bank\[0\].u_sram.u_macro
      column 3 row 13: no cell origin, under g_store\[2\].g_bank\[1\].u_sram.u_macro, g_store\[3\].g_bank\[1\].u_sram.u_macro
      column 8 row 13: no cell origin
-     column 0 row 14: no cell origin, under g_store\[3\].g_bank\[0\].u_sram.u_macro
      column 5 row 14: no cell origin, under g_store\[3\].g_bank\[2\].u_sram.u_macro
      column 10 row 15: no cell origin
-     column 7 row 16: no cell origin
      column 8 row 16: no cell origin
-     column 0 row 17: no cell origin, under g_store\[3\].g_bank\[0\].u_sram.u_macro
      column 5 row 17: no cell origin, under g_store\[3\].g_bank\[2\].u_sram.u_macro
      column 7 row 17: no cell origin
      column 9 row 17: no cell origin
 
-Of the 24 windows never drawn (12.1% of the die), 15 lie under SRAMs, whose layout is a black box of LEF pins, and 9 in columns 7 to 10 of rows 9 to 17, where the DEF places one cell origin among them. What the sampler weighs in choosing windows is not known here, and no seed drew these.
+Thirteen lie under SRAMs, whose layout is a black box of LEF pins, and seven in columns 7 to 10 of rows 9 to 17, where the DEF places one cell origin among them. The draw rarely picks them: seeds 31 to 36 added 1, 1, 1, 0, 1 and 0 windows, and seeds 37 to 42 added 1, 1, 0, 0, 1 and 1.
 
 Block
 ~~~~~
 
-Seed 1 is the draw of top_signoff_18, which top_release_15 repeated on the same 192 windows. Seeds 2 to 9 were drawn after the release, at four threads each and two to four side by side (drc_seed_21 to drc_seed_28, 1,771 to 2,313 s). Every draw passed with no judged marker, and the stock markers lie in the 15 rules of seed 1 (183,313 to 186,418 per draw). The distinct windows:
+The budget stage changed the block's layout after the first build, so the block was drawn again on the release's GDS. Seed 1 is the draw of top_signoff_19, which top_release_16 repeated on the same 192 windows. Seeds 2 to 4 were drawn on it at four threads each, two or three side by side and beside the release's other runs (drc_seed_29 to drc_seed_31, 4,204 to 4,425 s). Every draw passed with no judged marker, and the stock markers lie in the 15 rules of seed 1 (183,313 to 185,713 per draw). The distinct windows:
 
 .. code-block:: text
 
@@ -965,16 +980,13 @@ Seed 1 is the draw of top_signoff_18, which top_release_15 repeated on the same 
    build/drc/top_seed2/drc: 192 windows, 192 distinct, 87 not in an earlier folder
    build/drc/top_seed3/drc: 192 windows, 192 distinct, 70 not in an earlier folder
    build/drc/top_seed4/drc: 192 windows, 191 distinct, 56 not in an earlier folder
-   build/drc/top_seed5/drc: 192 windows, 191 distinct, 50 not in an earlier folder
-   build/drc/top_seed6/drc: 192 windows, 192 distinct, 48 not in an earlier folder
-   build/drc/top_seed7/drc: 192 windows, 192 distinct, 41 not in an earlier folder
-   build/drc/top_seed8/drc: 192 windows, 192 distinct, 30 not in an earlier folder
-   build/drc/top_seed9/drc: 192 windows, 190 distinct, 25 not in an earlier folder
-   distinct windows of all draws: 599 of 960 (62.4%)
+   distinct windows of all draws: 405 of 960 (42.2%)
 
-The other 361 windows of the block (37.6% of the die) have not been drawn. All of them lie over the four slice placements, whose own draws cover 87.9% of the slice die, and every window of the spine and the strips has been drawn. They are listed by scripts/drc_windows.py with --def, and later seeds can draw them, since each still added some 25 windows or more.
+The other 555 windows of the block (57.8% of the die) have not been drawn on the release's GDS. All of them lie over the four slice placements, whose own GDS has been drawn on 89.9% of its windows (section 'Slice'), and every window of the spine and the strips has been drawn. scripts/drc_windows.py with --def lists them. The draws so far picked the same windows, seed by seed, as on the first build's GDS, where seeds 5 to 9 added 50, 48, 41, 30 and 25 more.
+
+The first build's GDS (b48e485) was drawn with seeds 1 to 9 before the release (top_signoff_18 and drc_seed_21 to drc_seed_28), on 599 of the 960 windows and with no judged marker. It differs from the release's GDS in the stage's 16 hold cells, the fill around them and the wires of their 32 nets (KLayout's strmcmp), and those draws are not counted for the release.
 
 CI
 --
 
-``.ci/run`` ran on a clean clone of commit b48e485 with CI=true and an empty HOME, while the release build shared the machine, and passed in 317 s (ci_09).
+``.ci/run`` ran on a clean clone of commit 90d7a6c, which adds the budget stage's bad case and a path fix in the checks to the release commit, with CI=true and an empty HOME, while the record runs and two drc draws shared the machine, and passed in 704 s (ci_10). It passed on b48e485 in 317 s (ci_09).

@@ -208,7 +208,7 @@ make_signoff_21,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit 
 own_checks_17,both,3051fcd,"own checks on make_signoff_21's build, by hand: every check passed; cnt_ outputs of u_slice1 covered by 3.9 ps of the budget rule's 10",32.8,,7.5,,,,,release_1_4.rst
 slice_record_17,rrc_slice,3051fcd,"signoff run --record on make_signoff_21's build: SIGNOFF PASS",34.1,0,7.9,,0,1391.3,,release_1_4.rst
 top_record_17,rrc_top,3051fcd,"signoff run --record on make_signoff_21's build: SIGNOFF PASS, runs/signoff.csv renewed (b48e485)",54.4,0,10.7,,0,4401.4,,release_1_4.rst
-make_signoff_22,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit b48e485 (release 1.4) from an empty build folder: both levels SIGNOFF PASS, every own check passed; 32.1 minutes",59.6,0,8.9,,0,4408.6,,release_1_4.rst
+make_signoff_22,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit b48e485 (first build of release 1.4, replaced by make_signoff_25) from an empty build folder: both levels SIGNOFF PASS, every own check passed; 32.1 minutes",59.6,0,8.9,,0,4408.6,,release_1_4.rst
 slice_signoff_18,rrc_slice,3051fcd,"sign-off in make_signoff_22: SIGNOFF PASS, 29 passed; DEF byte for byte that of release 1.3",34.1,0,7.9,,0,1391.3,,release_1_4.rst
 top_signoff_18,rrc_top,3051fcd,"sign-off in make_signoff_22: SIGNOFF PASS, 30 passed",59.6,0,8.9,34,0,4408.6,,release_1_4.rst
 own_checks_18,both,3051fcd,"own checks of make_signoff_22: every check passed; flat setup +32.8 ps SS, flat hold +5.3 ps FF, skew 27.0 ps, slice copies within 8.3 ps of the top's registers",32.8,,5.3,,,,,release_1_4.rst
@@ -258,3 +258,26 @@ drc_seed_25,rrc_top,3051fcd,"sign-off drc with seed 6 on release 1.4 (pass; 192 
 drc_seed_26,rrc_top,3051fcd,"sign-off drc with seed 7 on release 1.4 (pass; 192 of 960 windows; 1926 s)",,,,,0,,,release_1_4.rst
 drc_seed_27,rrc_top,3051fcd,"sign-off drc with seed 8 on release 1.4 (pass; 192 of 960 windows; 1828 s)",,,,,0,,,release_1_4.rst
 drc_seed_28,rrc_top,3051fcd,"sign-off drc with seed 9 on release 1.4 (pass; 192 of 960 windows; 1820 s)",,,,,0,,,release_1_4.rst
+make_signoff_24,both,3051fcd,"make signoff THREADS=8 on a clean clone of b48e485 in this session: slice SIGNOFF PASS with the figures of runs/signoff.csv; stopped during the top's sign-off; base of budget_eco_01 and of slice drc seeds 37 to 42",,,,,,,,release_1_4.rst
+budget_eco_01,rrc_top,3051fcd,"the budget stage (46f99af and 933ecaf) on a copy of make_signoff_24's build: 16 paths short on the routed top's extraction, 16 HB1xp67 cells, worst -min coverage 5.3 to 12.4 ps; routed DEF before the stage equal to make_signoff_25's",,,,,,,,release_1_4.rst
+budget_stage_bad_01,rrc_top,3051fcd,"make check-budget-stage-bad on the build of budget_eco_01: the stage's last check fails on its first reading (21 short readings), as it must",,,,,,,,release_1_4.rst
+make_signoff_25,both,3051fcd,"make signoff THREADS=8 on a clean clone of commit 933ecaf (release 1.4) from an empty build folder, stopped once during the slice's sign-off and resumed: both levels SIGNOFF PASS, every own check passed; about 72 minutes beside drc draws",59.6,0,8.9,,0,4409.5,,release_1_4.rst
+slice_signoff_19,rrc_slice,3051fcd,"sign-off in make_signoff_25: SIGNOFF PASS, 29 passed; DEF byte for byte that of make_signoff_24",34.1,0,7.9,,0,1391.3,,release_1_4.rst
+top_signoff_19,rrc_top,3051fcd,"sign-off in make_signoff_25: SIGNOFF PASS, 30 passed",59.6,0,8.9,34,0,4409.5,,release_1_4.rst
+own_checks_19,both,3051fcd,"own checks of make_signoff_25: every check passed; flat setup +32.8 ps SS, flat hold +5.3 ps FF, every slice port budget covered by 10 ps or more (-min at least 12.4 ps)",32.8,,5.3,,,,,release_1_4.rst
+hold_classes_r14b,rrc_top,3051fcd,"make hold-classes on make_signoff_25's build: 2,164 HB cells by class",,,,,,,,release_1_4.rst
+slvt_top_03,rrc_top,3051fcd,"scripts/check_vt_share.py on the routed DEF of make_signoff_25: 21673 logic cells (L 2396, R 19277), SL 0.0%",,,,,,,,release_1_4.rst
+slice_release_16,rrc_slice,3051fcd,"signoff --release on make_signoff_25's build: SIGNOFF PASS (24.8 min)",34.1,0,7.9,,0,1391.3,,release_1_4.rst
+top_release_16,rrc_top,3051fcd,"signoff --release on make_signoff_25's build: SIGNOFF PASS (51.4 min)",59.6,0,8.9,34,0,4409.5,,release_1_4.rst
+slice_record_18,rrc_slice,3051fcd,"signoff --record on make_signoff_25's build: SIGNOFF PASS; runs/signoff.csv rows of rrc_slice unchanged",34.1,0,7.9,,0,1391.3,,release_1_4.rst
+slice_drc_seed_50,rrc_slice,3051fcd,"sign-off drc with seed 37 on make_signoff_24's slice GDS, equal to the release's (pass; 40 of 198 windows, 1 never drawn before; 2371 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_51,rrc_slice,3051fcd,"sign-off drc with seed 38 on make_signoff_24's slice GDS, equal to the release's (pass; 40 of 198 windows, 1 never drawn before; 2245 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_52,rrc_slice,3051fcd,"sign-off drc with seed 39 on make_signoff_24's slice GDS, equal to the release's (pass; 40 of 198 windows, 0 never drawn before; 2318 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_53,rrc_slice,3051fcd,"sign-off drc with seed 40 on make_signoff_24's slice GDS, equal to the release's (pass; 40 of 198 windows, 0 never drawn before; 2401 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_54,rrc_slice,3051fcd,"sign-off drc with seed 41 on make_signoff_24's slice GDS, equal to the release's (pass; 40 of 198 windows, 1 never drawn before; 2300 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_55,rrc_slice,3051fcd,"sign-off drc with seed 42 on make_signoff_24's slice GDS, equal to the release's (pass; 40 of 198 windows, 1 never drawn before; 2163 s)",,,,,0,,,release_1_4.rst
+top_record_18,rrc_top,3051fcd,"signoff --record on make_signoff_25's build: SIGNOFF PASS; runs/signoff.csv rows of rrc_top renewed (45.2 min)",59.6,0,8.9,34,0,4409.5,,release_1_4.rst
+ci_10,both,3051fcd,".ci/run on a clean clone of commit 90d7a6c with CI=true and an empty HOME, while the record runs and two drc draws shared the machine: pass (704 s)",,,,,,,,release_1_4.rst
+drc_seed_29,rrc_top,3051fcd,"sign-off drc with seed 2 on release 1.4's GDS, make_signoff_25 (pass; 192 of 960 windows, 87 new; 4412 s)",,,,,0,,,release_1_4.rst
+drc_seed_30,rrc_top,3051fcd,"sign-off drc with seed 3 on release 1.4's GDS, make_signoff_25 (pass; 192 of 960 windows, 70 new; 4425 s)",,,,,0,,,release_1_4.rst
+drc_seed_31,rrc_top,3051fcd,"sign-off drc with seed 4 on release 1.4's GDS, make_signoff_25 (pass; 192 of 960 windows, 56 new; 4204 s)",,,,,0,,,release_1_4.rst

@@ -15,17 +15,17 @@ rrc_slice,timed_endpoints,8990
 rrc_slice,wire_length_um,94030.1
 rrc_top,bench_combine_cycles,768
 rrc_top,bench_lanes,12
-rrc_top,cell_area_um2,4401.35
+rrc_top,cell_area_um2,4409.55
 rrc_top,combine_lane_cycles,9216
 rrc_top,core_area_um2,91197.6
 rrc_top,die_area_um2,93567.7
 rrc_top,excepted_endpoints,8
 rrc_top,exceptions,10
-rrc_top,hold_slack_ns,0.010747
+rrc_top,hold_slack_ns,0.008928
 rrc_top,max_delays_ns,0.3
 rrc_top,period_ns,0.889
-rrc_top,power_mw,264.986
-rrc_top,setup_slack_ns,0.054356
+rrc_top,power_mw,264.981
+rrc_top,setup_slack_ns,0.059589
 rrc_top,synth_cells,15732
 rrc_top,timed_endpoints,35326
-rrc_top,wire_length_um,356220
+rrc_top,wire_length_um,356074
