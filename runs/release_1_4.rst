@@ -25,7 +25,7 @@ Release 1.4 was built from a clean clone of commit 933ecaf, in a folder beside t
 
 make signoff was stopped by mistake five minutes in, during the slice's sign-off, and started again in the same folder, where it kept the slice's stages and ran its sign-off again from the start; the second call took 66.5 minutes. It shared the machine with two drc draws of the block and make hold-classes, and the release and record runs with two drc draws each, so their times say little about the runs alone. The runs of this record are named make_signoff_25, slice_signoff_19, top_signoff_19 and own_checks_19 (make signoff), slice_release_16 and top_release_16 (the release runs), and slice_record_18 and top_record_18 (the record runs). The record check of top_signoff_19 compared its figures with those of make_signoff_21's build (runs/signoff.csv of b48e485) and passed. The record runs wrote runs/signoff.csv again: the slice's figures are those that it held, and the top's are now those of the release: cell area 4,409.55 um2 against make_signoff_21's 4,401.35, setup slack +59.6 ps against +54.4, hold slack +8.9 ps against +10.7, wire length 356,074 um against 356,220 and power 264.981 mW against 264.986.
 
-Four other clean builds were made and not released. A build of f882b74 stopped in the scan order (section 'Scan order'). make_signoff_21 built commit 2ff09b4: its top failed only the record check, since its setup slack of +54.4 ps lay 34.7 ps from release 1.3's recorded +19.7 ps. The record runs slice_record_17 and top_record_17 on it renewed runs/signoff.csv, which is the only change of b48e485 beside SLICE_BUDGET_LOSS (1c03325), raised from 5 to 12 ps because that build's own checks (own_checks_17, run by hand after the failed sign-off) held the ``cnt_`` outputs of u_slice1 with 3.9 ps of the budget record's 10. make_signoff_22 built b48e485, both levels passed sign-off and their release runs (slice_signoff_18, top_signoff_18, slice_release_15, top_release_15), and it was first recorded as release 1.4, but it held the ``cmb_`` outputs of u_slice3 with 5.3 ps and the ``cnt_`` outputs of u_slice1 with 8.7 ps (section 'Budget coverage'). make_signoff_23 built e9cfe2b, which raised the loss to 17 ps: it failed the clock tree check with u_slice1's registers 10.2 ps early at FF, and flat hold at FF fell to +0.8 ps, so b0c1b15 took the loss back to 12 ps. make_signoff_24 built b48e485 again in this session, for the drc draws and as the base of the budget stage's trial (budget_eco_01); its slice passed sign-off with the figures of runs/signoff.csv, and it was stopped during its top's sign-off once the release build was under way. Release 1.4 is the build of 933ecaf, which adds the budget stage after detailed routing (46f99af and 933ecaf) and the budget coverage check (d7a50e6) to the flow of b48e485. Its layout before the stage is byte for byte that of make_signoff_22 and make_signoff_24, so the sections of this record that read make_signoff_22's build ('Trial routes against the extraction', 'Endpoints', 'Leads', 'Decoder inputs', 'Scan order') hold for the release's placement, tree and routes.
+Four other clean builds were made and not released. A build of f882b74 stopped in the scan order (section 'Scan order'). make_signoff_21 built commit 2ff09b4: its top failed only the record check, since its setup slack of +54.4 ps lay 34.7 ps from release 1.3's recorded +19.7 ps. The record runs slice_record_17 and top_record_17 on it renewed runs/signoff.csv, which is the only change of b48e485 beside SLICE_BUDGET_LOSS (1c03325), raised from 5 to 12 ps because that build's own checks (own_checks_17, run by hand after the failed sign-off) held the ``cnt_`` outputs of u_slice1 with 3.9 ps of the budget record's 10. make_signoff_22 built b48e485, both levels passed sign-off and their release runs (slice_signoff_18, top_signoff_18, slice_release_15, top_release_15), and it was first recorded as release 1.4, but it held the ``cmb_`` outputs of u_slice3 with 5.3 ps and the ``cnt_`` outputs of u_slice1 with 8.7 ps (section 'Budget coverage'). make_signoff_23 built e9cfe2b, which raised the loss to 17 ps: it failed the clock tree check with u_slice1's registers 10.2 ps early at FF, and flat hold at FF fell to +0.8 ps, so b0c1b15 took the loss back to 12 ps. make_signoff_24 built b48e485 again in this session, for the drc draws and as the base of the budget stage's trial (budget_eco_01); its slice passed sign-off with the figures of runs/signoff.csv, and it was stopped during its top's sign-off once the release build was under way. Release 1.4 is the build of 933ecaf, which adds the budget stage after detailed routing (46f99af and 933ecaf) and the budget coverage check (d7a50e6) to the flow of b48e485. Its layout before the stage is byte for byte that of make_signoff_24, which holds the same cells as make_signoff_22 (section 'Budget coverage'), so the sections of this record that read make_signoff_22's build ('Trial routes against the extraction', 'Endpoints', 'Leads', 'Decoder inputs', 'Scan order') hold for the release's placement, tree and routes.
 
 Verdicts
 --------
@@ -858,7 +858,7 @@ The release takes the budgets to the routed top instead (flow/rrc_top/budget_mea
    cnt_ outputs, u_slice1, FF        8.7               12.5
    cmb_ outputs, u_slice1, SS       10.5               13.2
 
-The layout before the stage is that of the first build, whose routed DEF the stage's export reproduced byte for byte (the trial run budget_eco_01 on a rebuild of b48e485, make_signoff_24), so every other figure of this record that does not come from the release runs was read on that same placement, tree and routing.
+The layout before the stage is that of the first build. The stage's export of it is byte for byte the DEF that the same export gave on make_signoff_24, a rebuild of b48e485 (the trial run budget_eco_01), whose routed top holds the same cells by flavour as make_signoff_22's (21,657 logic cells, 2,396 LVT and 19,261 RVT, as in slvt_top_02). The other figures of this record that do not come from the release runs were therefore read on the release's placement, tree and routing, before the stage.
 
 Other checks
 ------------
