@@ -189,13 +189,18 @@ $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.gds $(SLICE
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_BUILD)/final.spef
 
 # routed timing, each corner in a session of its own
+# The reports are made again only when the routed slice or their script or
+# constraints are newer.
 slice_routed_report = $(SLICE_BUILD)/routed_$(1).rpt
-route-slice: $(SLICE_BUILD)/final.def
+SLICE_ROUTED_REPORTS = $(foreach corner,slow fast,$(call slice_routed_report,$(corner)))
+$(SLICE_ROUTED_REPORTS) &: $(SLICE_BUILD)/final.def $(SLICE_SDC) flow/rrc_slice/report_routed.tcl
 	$(foreach corner,slow fast,DESIGN_ODB=$(SLICE_RESULTS)/6_final.odb SPEF=$(SLICE_RESULTS)/6_final.spef \
 	  SDC=$(abspath $(SLICE_SDC)) LIBS="$(call slice_corner_libs,$(slice_corner_$(corner)))" CORNER_NAME=$(corner) \
 	  REPORT=$(abspath $(call slice_routed_report,$(corner))) $(SLICE_PNR) flow/rrc_slice/report_routed.tcl \
-	  > $(SLICE_BUILD)/routed_$(corner).log 2>&1 || { tail -20 $(SLICE_BUILD)/routed_$(corner).log; exit 1; }; \
-	  tail -6 $(call slice_routed_report,$(corner));)
+	  > $(SLICE_BUILD)/routed_$(corner).log 2>&1 || { tail -20 $(SLICE_BUILD)/routed_$(corner).log; exit 1; };)
+
+route-slice: $(SLICE_ROUTED_REPORTS)
+	$(foreach corner,slow fast,tail -6 $(call slice_routed_report,$(corner));)
 
 # hand-off views
 # One timing view per corner, each written in a session of its own from the
