@@ -281,3 +281,16 @@ ci_10,both,3051fcd,".ci/run on a clean clone of commit 90d7a6c with CI=true and 
 drc_seed_29,rrc_top,3051fcd,"sign-off drc with seed 2 on release 1.4's GDS, make_signoff_25 (pass; 192 of 960 windows, 87 new; 4412 s)",,,,,0,,,release_1_4.rst
 drc_seed_30,rrc_top,3051fcd,"sign-off drc with seed 3 on release 1.4's GDS, make_signoff_25 (pass; 192 of 960 windows, 70 new; 4425 s)",,,,,0,,,release_1_4.rst
 drc_seed_31,rrc_top,3051fcd,"sign-off drc with seed 4 on release 1.4's GDS, make_signoff_25 (pass; 192 of 960 windows, 56 new; 4204 s)",,,,,0,,,release_1_4.rst
+drc_seed_32,rrc_top,3051fcd,"sign-off drc with seed 5 on release 1.4's GDS, make_signoff_25 (pass; 192 of 960 windows, 50 new; 4027 s)",,,,,0,,,release_1_4.rst
+drc_seed_33,rrc_top,3051fcd,"sign-off drc with seed 6 on release 1.4's GDS, make_signoff_25 (pass; 192 of 960 windows, 48 new; 3832 s)",,,,,0,,,release_1_4.rst
+drc_seed_34,rrc_top,3051fcd,"sign-off drc with seed 7 on release 1.4's GDS, make_signoff_25 (pass; 192 of 960 windows, 41 new; 3733 s)",,,,,0,,,release_1_4.rst
+drc_seed_35,rrc_top,3051fcd,"sign-off drc with seed 8 on release 1.4's GDS, make_signoff_25 (pass; 192 of 960 windows, 30 new; 3734 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_56,rrc_slice,3051fcd,"sign-off drc with seed 43 on the release build's slice GDS, make_signoff_25 (pass; 40 of 198 windows, 1 never drawn before; 1819 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_57,rrc_slice,3051fcd,"sign-off drc with seed 44 on the release build's slice GDS, make_signoff_25 (pass; 40 of 198 windows, 1 never drawn before; 1800 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_58,rrc_slice,3051fcd,"sign-off drc with seed 45 on the release build's slice GDS, make_signoff_25 (pass; 40 of 198 windows, 0 never drawn before; 1906 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_59,rrc_slice,3051fcd,"sign-off drc with seed 46 on the release build's slice GDS, make_signoff_25 (pass; 40 of 198 windows, 4 never drawn before; 1754 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_60,rrc_slice,3051fcd,"sign-off drc with seed 47 on the release build's slice GDS, make_signoff_25 (pass; 40 of 198 windows, 2 never drawn before; 1795 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_61,rrc_slice,3051fcd,"sign-off drc with seed 48 on the release build's slice GDS, make_signoff_25 (pass; 40 of 198 windows, 0 never drawn before; 1903 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_62,rrc_slice,3051fcd,"sign-off drc with seed 49 on the release build's slice GDS, make_signoff_25 (pass; 40 of 198 windows, 0 never drawn before; 1851 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_63,rrc_slice,3051fcd,"sign-off drc with seed 50 on the release build's slice GDS, make_signoff_25 (pass; 40 of 198 windows, 0 never drawn before; 1774 s)",,,,,0,,,release_1_4.rst
+slice_drc_seed_64,rrc_slice,3051fcd,"sign-off drc with seed 51 on the release build's slice GDS, make_signoff_25 (pass; 40 of 198 windows, 1 never drawn before; 1810 s)",,,,,0,,,release_1_4.rst
