@@ -940,30 +940,29 @@ The sign-off drc runs its deck on a sample of 10 um windows, 40 of the slice's 1
 Slice
 ~~~~~
 
-The slice's layout is that of release 1.3. The first build of release 1.4 reproduced its DEF byte for byte, and KLayout's layout comparison of the two GDS files found no difference. The release build's slice DEF is byte for byte that of make_signoff_24, a rebuild of b48e485 in this session, and KLayout's strmcmp finds the two GDS files equal. Seeds 1 to 36 were drawn on release 1.3's GDS (slice_signoff_16 and slice_signoff_18, release 1.3's seeds 2 to 4, and slice_drc_seed_18 to slice_drc_seed_49). Seeds 37 to 42 were drawn on make_signoff_24's GDS and seeds 43 to 51 on the release build's, at one thread each, three to six at a time beside the block's draws (slice_drc_seed_50 to slice_drc_seed_64, 1,754 to 2,401 s). Every draw passed with no judged marker, and the stock markers lie in the 11 rules of seed 1. Of the 24 windows that seeds 1 to 36 had never drawn, seeds 37 to 51 drew 13, adding 1, 1, 0, 0, 1, 1, 1, 1, 0, 4, 2, 0, 0, 0 and 1 in turn, so 187 of the 198 windows (94.4%) have been drawn. The 11 never drawn (5.6% of the die):
+The slice's layout is that of release 1.3. The first build of release 1.4 reproduced its DEF byte for byte, and KLayout's layout comparison of the two GDS files found no difference. The release build's slice DEF is byte for byte that of make_signoff_24, a rebuild of b48e485 in this session, and KLayout's strmcmp finds the two GDS files equal. Seeds 1 to 36 were drawn on release 1.3's GDS (slice_signoff_16 and slice_signoff_18, release 1.3's seeds 2 to 4, and slice_drc_seed_18 to slice_drc_seed_49). Seeds 37 to 42 were drawn on make_signoff_24's GDS and seeds 43 to 55 on the release build's, at one thread each, three to six at a time beside the block's draws (slice_drc_seed_50 to slice_drc_seed_68, 1,640 to 2,401 s). Every draw passed with no judged marker, and the stock markers lie in the 11 rules of seed 1. Of the 24 windows that seeds 1 to 36 had never drawn, seeds 37 to 55 drew 14, adding 1, 1, 0, 0, 1, 1, 1, 1, 0, 4, 2, 0, 0, 0, 1, 0, 0, 1 and 0 in turn, so 188 of the 198 windows (94.9%) have been drawn. The 10 never drawn (5.1% of the die):
 
 .. code-block:: text
 
-   distinct windows of seeds 1 to 51: 187 of 198 (94.4%)
-   windows never drawn: 11
+   distinct windows of seeds 1 to 55: 188 of 198 (94.9%)
+   windows never drawn: 10
      column 3 row 0: no cell origin, under g_store\[0\].g_bank\[1\].u_sram.u_macro
      column 0 row 4: no cell origin, under g_store\[0\].g_bank\[0\].u_sram.u_macro, g_store\[1\].g_bank\[0\].u_sram.u_macro
      column 2 row 6: no cell origin, under g_store\[1\].g_bank\[1\].u_sram.u_macro
      column 0 row 8: no cell origin, under g_store\[1\].g_bank\[0\].u_sram.u_macro
      column 7 row 9: 1 logic
      column 7 row 10: no cell origin
-     column 0 row 13: no cell origin, under g_store\[2\].g_bank\[0\].u_sram.u_macro, g_store\[3\].g_bank\[0\].u_sram.u_macro
      column 5 row 14: no cell origin, under g_store\[3\].g_bank\[2\].u_sram.u_macro
      column 10 row 15: no cell origin
      column 8 row 16: no cell origin
      column 9 row 17: no cell origin
 
-Six lie under SRAMs, whose layout is a black box of LEF pins, and five in columns 7 to 10 of rows 9 to 17, where the DEF places one cell origin among them. The draw rarely picks them, and later seeds can still draw them: seeds 43 to 51 added 9.
+Five lie under SRAMs, whose layout is a black box of LEF pins, and five in columns 7 to 10 of rows 9 to 17, where the DEF places one cell origin among them. The draw rarely picks them, and later seeds can still draw them: seeds 43 to 55 added 10.
 
 Block
 ~~~~~
 
-The budget stage changed the block's layout after the first build, so the block was drawn again on the release's GDS. Seed 1 is the draw of top_signoff_19, which top_release_16 repeated on the same 192 windows. Seeds 2 to 8 were drawn on it at four threads each, two or three side by side and beside the release's other runs (drc_seed_29 to drc_seed_35, 3,733 to 4,425 s). Every draw passed with no judged marker, and the stock markers lie in the 15 rules of seed 1 (183,313 to 185,713 per draw). The distinct windows:
+The budget stage changed the block's layout after the first build, so the block was drawn again on the release's GDS. Seed 1 is the draw of top_signoff_19, which top_release_16 repeated on the same 192 windows. Seeds 2 to 10 were drawn on it at four threads each, two or three side by side and beside the release's other runs (drc_seed_29 to drc_seed_37, 3,430 to 4,425 s). Every draw passed with no judged marker, and the stock markers lie in the 15 rules of seed 1 (182,246 to 186,418 per draw). The distinct windows:
 
 .. code-block:: text
 
@@ -975,9 +974,11 @@ The budget stage changed the block's layout after the first build, so the block 
    build/drc/top_seed6/drc: 192 windows, 192 distinct, 48 not in an earlier folder
    build/drc/top_seed7/drc: 192 windows, 192 distinct, 41 not in an earlier folder
    build/drc/top_seed8/drc: 192 windows, 192 distinct, 30 not in an earlier folder
-   distinct windows of all draws: 574 of 960 (59.8%)
+   build/drc/top_seed9/drc: 192 windows, 190 distinct, 25 not in an earlier folder
+   build/drc/top_seed10/drc: 192 windows, 191 distinct, 30 not in an earlier folder
+   distinct windows of all draws: 629 of 960 (65.5%)
 
-The other 386 windows of the block (40.2% of the die) have not been drawn on the release's GDS. All of them lie over the four slice placements, whose own GDS has been drawn on 94.4% of its windows (section 'Slice'), and every window of the spine and the strips has been drawn. scripts/drc_windows.py with --def lists them. The draws picked the same windows, seed by seed, as on the first build's GDS, and seed 9 there added 25 windows more, so later seeds can still draw some of them.
+The other 331 windows of the block (34.5% of the die) have not been drawn on the release's GDS. All of them lie over the four slice placements, whose own GDS has been drawn on 94.9% of its windows (section 'Slice'), and every window of the spine and the strips has been drawn. scripts/drc_windows.py with --def lists them. Seeds 2 to 9 added as many windows, seed by seed, as on the first build's GDS, and seed 10 still added 30, so later seeds can draw more of them.
 
 The first build's GDS (b48e485) was drawn with seeds 1 to 9 before the release (top_signoff_18 and drc_seed_21 to drc_seed_28), on 599 of the 960 windows and with no judged marker. It differs from the release's GDS in the stage's 16 hold cells, the fill around them and the wires of their 32 nets (KLayout's strmcmp), and those draws are not counted for the release.
 
