@@ -201,7 +201,7 @@ rst_n and cfg_rst_n are active low and asynchronous to the block. Each enters a 
 
 The full rules are in Interface, section 'Resets'. Each reset must be held low for at least two cycles of its clock with the clock running, which is 1,778 ps for rst_n and 3,556 ps for cfg_rst_n, so that at least one edge samples it cleanly. At power-on both resets must be asserted together, for at least two cfg_clk cycles while both clocks run, because the command toggles are only cleared while both resets are active. The block's outputs are unknown until then.
 
-After both resets end, the AXI4-Lite port accepts transfers within three cfg_clk cycles. The first command can be written once STATUS.core_reset reads 0.
+The AXI4-Lite port accepts transfers within three cfg_clk cycles after cfg_rst_n rises at the pin, whatever rst_n does. The first command can be written once STATUS.core_reset reads 0.
 
 Ports and budgets
 -----------------
@@ -539,7 +539,7 @@ rst_n and cfg_rst_n are listed in the check and not judged. The block bounds eac
 Firmware sequence
 -----------------
 
-Firmware runs the block by writing COMMAND (0x004) and polling STATUS (0x008). After each COMMAND write it checks the write response. OKAY means the command was accepted, and firmware then reads STATUS until busy is 0. SLVERR means the command was refused and had no effect, for the reasons listed in Interface, section 'Commands'. STATUS must be read only after the write response, because a read taken at the same edge as the write can still show busy at 0. A combine or extrinsic pass takes at least 768 clk cycles (0.68 us) and a capture at least 2,304 (2.05 us).
+Firmware runs the block by writing COMMAND (0x004) and polling STATUS (0x008). After each COMMAND write it checks the write response. OKAY means the command was accepted, and firmware then reads STATUS until busy is 0. SLVERR means the command was refused and had no effect, for the reasons listed in Interface, section 'Commands'. STATUS must be read only after the write response, because a read taken at the same edge as the write can still show busy at 0. A combine or extrinsic pass takes at least 768 clk cycles (0.68 us) and a capture at least 2,304 (2.05 us). The upper bounds that a time-out can rest on are in Interface, section 'Commands'.
 
 INIT_WEIGHT (default 32) and UPDATE (default slope 16, floor 4) are written before a sector if they differ from their defaults. Their values are latched with each command. One retry runs as follows.
 

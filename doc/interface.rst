@@ -1,7 +1,7 @@
 Interface
 =========
 
-Giessenite-RRC has four streaming ports on valid/ready handshakes, an AXI4-Lite configuration port and the clock, reset and scan pins. A transfer takes place on a rising clock edge at which both valid and ready are high. Every stream carries its beats in codeword order. Values are two's complement and position 0 of a beat sits in its least significant bits.
+Giessenite-RRC has four streaming ports on valid/ready handshakes, an AXI4-Lite configuration port and the clock, reset and scan pins. A transfer takes place on a rising clock edge at which both valid and ready are high. Every stream carries its beats in codeword order. Values are two's complement and position 0 of a beat sits in its least significant bits. In functional mode no output of the block depends on an input in the same cycle.
 
 Block ports
 -----------
@@ -197,6 +197,8 @@ Firmware runs the block by writing the COMMAND register. The block runs one comm
 
 Every field of a command, INIT_WEIGHT and UPDATE included, is latched when the command is accepted, so later register writes do not change a running command. combine_open exists because EXTRINSIC recomputes C: a capture or a weight change between a combine and its extrinsic pass would make the stored extrinsics differ from A minus the C that the decoder received.
 
+Counted in clk cycles from the edge at which the COMMAND write takes effect, a pass raises the ready or valid of each of its streams (det_llr_ready and det_prior_valid, dec_llr_valid, dec_app_ready) within 20 cycles. STATUS.busy reads 0 within 24 clk cycles of the last beat of a pass, within 40 of that edge for UPDATE, and within 8 for NEW_SECTOR and WRITE_WEIGHT: a STATUS read whose address is taken at or after the bound returns busy 0. With the beat counts and the partners' rates, these bounds give firmware a time-out.
+
 Registers
 ---------
 
@@ -246,17 +248,17 @@ Addresses are byte addresses on the 12-bit AXI address. Bits 1 and 0 of the addr
      - 15:0 disagreements of slot 0 to 2 in the last extrinsic pass
      - 0 after a core reset
 
-Unused bits read as zero. STATUS, WEIGHT and COUNT show core state and keep it through a configuration reset.
+Unused bits read as zero. STATUS, WEIGHT and COUNT show core state and keep it through a configuration reset. While STATUS.busy is 1, a field that the running command changes reads its old or its final value, and the slot of a CAPTURE may also read valid 0 and weight 0. Every field is final once busy reads 0.
 
 AXI4-Lite handshakes
 --------------------
 
-The slave holds at most one write and one read. axi_awready is high while no write address is held and no write response waits, and axi_wready likewise for write data. A write takes effect at the edge at which both its address and data are held, and axi_bvalid rises in the next cycle and stays high until axi_bready. axi_arready is high while no read response waits, and axi_rvalid rises in the cycle after the address is taken. A read whose address is taken at the same edge as a write to the same register takes effect returns the value from before the write, and a STATUS read taken at the edge at which a COMMAND write takes effect returns busy as it was before the write. The response is OKAY (0) or SLVERR (2).
+The slave holds at most one write and one read. axi_awready is high while no write address is held and no write response waits, and axi_wready likewise for write data. A write takes effect at the cfg_clk edge after the one at which the later of its address and data is taken, and axi_bvalid is high from that edge until the edge at which axi_bready is high. axi_arready is high while no read response waits, and axi_rvalid rises in the cycle after the address is taken. A read whose address is taken at the same edge as a write to the same register takes effect returns the value from before the write, and a STATUS read taken at the edge at which a COMMAND write takes effect returns busy as it was before the write. The response is OKAY (0) or SLVERR (2).
 
 Streams
 -------
 
-det_llr_ready is high only while a CAPTURE command still expects detector beats, so a beat offered at any other time waits. det_prior_valid, dec_llr_valid and dec_app_ready are high only while their command runs. Each receiver can hold its ready low for any time, at any point in a pass. The block then holds its valid and data and loses or repeats no beat. With dec_llr_ready held high, COMBINE sends one beat every cycle, and 768 beats take 768 cycles from the first accepted beat to the last.
+det_llr_ready is high only while a CAPTURE command still expects detector beats, so a beat offered at any other time waits. det_prior_valid, dec_llr_valid and dec_app_ready are high only while their command runs. Each receiver can hold its ready low for any time, at any point in a pass. The block then holds its valid and data and loses or repeats no beat. The detector and the decoder hold valid and data from the cycle in which they offer a beat until it is taken. With dec_llr_ready high from the first accepted beat to the last, whatever it was before, COMBINE sends one beat every cycle, and its 768 beats take 768 cycles from the first to the last. With dec_app_valid held high, EXTRINSIC takes one beat every cycle, and 768 beats take 768 cycles.
 
 Resets
 ------
@@ -265,7 +267,7 @@ Each reset input passes through a two-stage synchronizer in its own clock domain
 
 While the core is in reset, det_llr_ready, det_prior_valid, dec_llr_valid and dec_app_ready are low, every in-flight beat is dropped, and the sequencer, slices and spine return to idle. Every slot's valid bit and weight, prior_valid, combine_open and COUNT0 to COUNT2 are cleared, and STATUS.core_reset reads 1. The register file keeps its values. A command that is still running is abandoned and STATUS.busy reads 0. A command accepted in the cfg_clk cycle in which the core enters reset is dropped in the same way. After the core reset ends, the streams stay idle until the next command, which can be written in the first cfg_clk cycle after STATUS.core_reset reads 0.
 
-While the register file is in configuration reset, axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low, a held request or response is dropped, and every register returns to its reset value. The core keeps running. A command that is running goes on to completion, and STATUS.busy reads 1 until it does. No configuration reset creates, repeats or cancels a command that the core has taken.
+While the register file is in configuration reset, axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low, a held request or response is dropped, and every register returns to its reset value. The core keeps running. A command that is running goes on to completion, and STATUS.busy reads 1 until it does. No configuration reset creates, repeats or cancels a command that the core has taken. A COMMAND write whose response a configuration reset drops may or may not run.
 
 Clocking
 --------
