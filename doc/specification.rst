@@ -641,7 +641,7 @@ Budgets
 
 One slice constraint set holds in all four contexts, with no per-instance variant. It starts with every slice port registered inside the slice and 60% of the period given to the top, counted from the mean clock arrival at the slice's registers. This gives 533 ps to the top's part of a slice-port path and 356 ps to the slice's part. Timing uses 5% on-chip variation on the cells and 10% on the macro, because the macro's model is typical only.
 
-The set is rebudgeted once, from flat timing with extracted parasitics of the first full assembly. The run record of the rebudget gives the slack of each port group (``seq_``, ``cap_``, ``pri_``, ``cmb_``, ``app_``, ``wgt_``, ``cnt_``, and clk, rst_n and ``scan_``) in each of the four contexts, before and after, and says which budgets moved and why. It moved one group, the ``cmb_`` outputs, whose words run the length of the spine from the upper slices and are taken beside the lower ones. After the check on the final assembly they give the top 580 ps and are held 35 ps past the mean clock arrival (-min of -35 ps). Every other group keeps 533 ps and 0 ('Slice port budgets').
+The plan allows one rebudget, from flat timing with extracted parasitics of the first full assembly, and the set was rebudgeted twice. The first rebudget, on that assembly, moved one group, the ``cmb_`` outputs, whose words run the length of the spine from the upper slices and are taken beside the lower ones: their -min went from 0 to -20 ps. The second, on the assembly of the frozen RTL, moved the same group again, to a -max of 580 ps and a -min of -35 ps, so that they give the top 580 ps and are held 35 ps past the mean clock arrival. Every other group keeps 533 ps and 0. The run record of the rebudget ('Slice port budgets') gives the slack of each port group (``seq_``, ``cap_``, ``pri_``, ``cmb_``, ``app_``, ``wgt_``, ``cnt_``, and clk, rst_n and ``scan_``) in each of the four contexts, before and after the first rebudget, the needs and allows after the second, and says which budgets moved and why.
 
 Targets
 -------
